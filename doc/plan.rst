@@ -1,0 +1,271 @@
+=====================
+Sandgrouse-IFU plan
+=====================
+
+Sandgrouse-IFU is the instruction fetch and descriptor pre-decode unit of one compute tile of a
+wafer-scale AI processor, together with the tile's 32 KB local memory. It fetches RV32 bundles for
+eight hardware threads, prefetches 128-bit tensor descriptors, checks each against the streams in
+flight and issues it to the datapath, and serves the datapath's two load ports and one store port
+from sixteen SRAM banks. The tile's fabric router lies to the north and the BF16/FP32 datapath with
+its instruction decode to the east. The block is built in ASAP7 as one flat level, ``ifu``, with top
+module ``sandgrouse_ifu``. It closes at 880 MHz, and a timing ECO on the routed database takes it to
+915 MHz. What is seen at the ports and in the registers is specified in *Sandgrouse-IFU interface*.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clock
+     - 880 MHz (1.136 ns) at SS, 0.63 V, 100 C with 5% OCV. After ECO 915 MHz (1.092 ns).
+   * - Scan shift
+     - 100 MHz, 8 chains, full scan.
+   * - Uncertainty
+     - 30 ps setup, 8 ps hold. Hold is also met at FF.
+   * - Port budgets
+     - ``dp_`` and ``dec_`` 40% in and out, ``dec_redirect_`` 55% in, ``fab_`` 50% in and out, reset and scan
+       50%. In shift mode 50% on every port.
+   * - Throughput
+     - One fetch bundle per cycle, one descriptor every two cycles (bursts of one a cycle), two loads and
+       one store per cycle.
+   * - SLVT share
+     - At most 25% of cells, and at most 10% at 880 MHz to leave room for the ECO.
+   * - Idle power
+     - At most 15% of the full-load standard-cell power, at both clocks.
+   * - Static IR drop
+     - Within 2% of the supply on each rail.
+   * - Size
+     - About 50,000 cells (an estimate) and 18 SRAM macros.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Top module
+     - Function
+   * - Local memory
+     - ``lm_top``
+     - 16 bank wrappers, two-entry queues on each datapath port, per-bank arbitration, internal read port,
+       two-stage read return, column clock gates.
+   * - Fetch and instruction cache
+     - ``ic_top``
+     - Thread program counters, fetch picker, tag check, two way wrappers, fill, output buffer, redirect kill.
+   * - Descriptor prefetch
+     - ``dpf_top``
+     - Descriptor lists, 128-bit reads, two-stage multiplier, end address and errors, one slot per thread.
+   * - Descriptor register file
+     - ``drf_top``
+     - ``DESC_ENTRIES`` entries of 128 bits, issue picker, one-cycle hazard check and issue, retire, two read ports.
+   * - Thread table
+     - ``thr_top``
+     - State, wait channel and fault of 8 threads, redirect input stage, wake on ``fab_chan_ready``.
+   * - Configuration
+     - ``cfg_top``
+     - Fabric ingress and egress with credits, packet decoder, registers and status.
+   * - Infrastructure
+     - ``ifu_reset_sync``, ``ifu_unit_gate``, ``ifu_clock_gate``
+     - Reset registers, unit clock gates with their enable registers, the clock gate wrapper.
+
+The fetch picker sits in ``ic_top`` rather than in the thread table. It needs each thread's fill state
+in the same cycle as it picks, and keeping it beside the program counters avoids a loop between units.
+
+The units talk over registered signals. The configuration unit drives one register write bus and one
+read address to every unit and ORs their read data. The descriptor prefetcher hands its eight
+pre-decoded slots to the register file, which takes one per cycle at issue. The instruction fill and the
+descriptor prefetch each hold one request slot in the local memory's internal stage, and the returns of
+the shared 128-bit read port carry a source bit and the thread as a tag.
+
+Pipelines
+=========
+
+Load
+----
+
+A load taken in cycle 0 waits in its port queue at the east edge. In cycle 1 the per-bank arbiter chooses
+among the queue heads and drives the bank, which samples the request at the end of the cycle. In cycle 2
+the bank's output passes the column's 4:1 stage into the column register in the bank channel. In cycle 3
+the cross-column 4:1 stage loads the output register next to the pins, and the data is at the port in
+cycle 4. The architecture allows 5 cycles. The fifth is kept as a spare for the floorplan.
+
+Arrival order per bank is kept by an age mask in each queue slot, set when the request is taken, which
+names the older requests of the other ports. A queue head may issue when no older request waits for its
+bank. Requests taken in one cycle are ordered load 0, load 1, store.
+
+Fetch
+-----
+
+F0 picks a running thread in rotation and selects its program counter. F1 checks the tags, which are
+flops. F2 reads the hit way only and selects the 64-bit bundle. F3 is the output register at the ``dec_``
+pins, backed by the output buffer. The redirect's valid and thread go straight from the pins to the load
+of the output register, so no old-path bundle of that thread is presented from the cycle after the
+redirect. Everything else uses the registered redirect.
+
+Descriptors
+-----------
+
+The prefetcher reads a descriptor over the internal port, multiplies (length - 1) by the stride in two
+stages, adds base and element size, checks for errors and fills the thread's slot. The issue picker takes
+one full slot per cycle in rotation, and the hazard check and issue decision take that one cycle. The
+entry written at issue is checked against the next candidate in the following cycle, so no bypass is
+needed.
+
+Timing budget
+=============
+
+Every stage is designed for the ECO period of 1.092 ns, so that the 880 MHz database leaves little for
+the ECO to do. At SS with 5% OCV the stage budget is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period at 915 MHz
+     - 1092
+   * - Setup uncertainty
+     - -30
+   * - Flop clock to output and setup, scan flop (SDFH)
+     - -110
+   * - OCV on about 300 ps of clock path and the data path
+     - -55
+   * - Skew between launch and capture
+     - -30
+   * - Left for logic and wire
+     - about 870, planned as 800
+
+An SRAM read stage spends 240 ps (the Liberty's 218 ps with the 10% derate for a typical-only view) before
+the column mux. Inputs at 40% leave 655 ps to the first register, about 600 ps after uncertainty and setup.
+The redirect at 55% leaves 491 ps, about 450 ps for the kill path into the output register's load.
+
+Floorplan
+=========
+
+The floorplan follows the data flow. Local memory banks fill the west half, the fetch unit sits between
+the cache ways and the decode pins in the north-east, and the descriptor units and the return registers sit
+in the south-east next to the datapath pins.
+
+Outline
+-------
+
+Utilization counts standard cells and macros over the core, as the flow's ``CORE_UTILIZATION`` and the
+sign-off figure do. The macros take 16 x 16.72 x 42.0 + 2 x 33.25 x 46.8 = 14,348 um2. With about
+7,000 um2 of standard cells after scan (an estimate until the first synthesis), 54% gives a core of
+(7,000 + 14,348) / 0.54 = 39,530 um2, which at 1.2 to 1 is 218 x 182 um. The outline is fixed at RTL
+freeze from the measured area.
+
+Banks and channels
+------------------
+
+The banks stand in four columns of four, flush with the south and west core edges. Column c holds banks
+4c to 4c+3, so a fill or a descriptor read stays in one column. Columns 0 and 1 face each other across
+channel A, columns 2 and 3 across channel B, and columns 1 and 2 stand back to back. Columns 0 and 2 are
+mirrored so that their pins face east. Each channel is about 20 um wide and holds each bank's request mux,
+its hold delay cells and the column return registers. The west half is then 4 x 16.72 + 2 x 20 = 107 um
+wide. Four banks stand 168 um tall, which leaves a 14 um strip at the top of the core for the fabric
+ingress, egress and configuration logic under the ``fab_`` pins.
+
+Cache ways and logic
+--------------------
+
+The two cache ways stack against the north core edge just east of column 3, mirrored so that their pin
+edges face east. Fetch, tags and the thread table sit between them and the ``dec_`` pins. The south-east
+quarter holds descriptor prefetch and pre-decode, the register file with the hazard checker as one
+compact cluster, and the return output registers next to the ``dp_`` pins.
+
+Pins
+----
+
+Pins on the east edge run from north to south in the order decode, redirect, memory ports, descriptors.
+The east edge carries 645 pins on about 182 um. With a pin on every fourth M4 track and every third M6
+track (0.192 um on both layers), the edge has room for about 1,900 pins, three times what it needs. ``fab_`` pins stand on the north edge above the strip, and
+``clk``, ``rst_n`` and the scan pins on the west edge, with ``clk`` at mid-height.
+
+Clocking
+========
+
+There is one clock, ``clk``. Its pin is on the west edge at mid-height, and the trunk runs to the block
+centre, east of bank column 3, where the unit clock gates stand. A unit gate has its enable register beside
+it, clocked from the ungated trunk, so the enable path starts and ends early in the tree. An activity gate
+must open for the edge right after a request or issue is decided, so it has no enable register. Its enable
+is decoded in the same cycle from registered state, and sign-off times it as a clock gating check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 38 28
+
+   * - Gate
+     - Kind
+     - Enable
+     - Covers
+   * - ``ic``
+     - unit
+     - a thread running next cycle, fetch or fill in flight, output buffer not empty, or a register write
+     - fetch, tags, both way SRAMs
+   * - ``dpf``
+     - unit
+     - a list or slot not empty, a read in flight, or a register write
+     - prefetch and pre-decode
+   * - ``cfg``
+     - unit
+     - ingress not empty, packet under way, reply pending or egress not empty
+     - packet decoder and registers
+   * - ``lm`` column 0 to 3
+     - activity
+     - a request to the column in the port queues or the internal stage, or a bank read in flight
+     - banks and column registers
+   * - register file entry
+     - activity
+     - this cycle's issue writes this entry
+     - the entry's data flops (valid bits stay ungated)
+
+Clock insertion is planned at 300 ps at SS, with the gates at about 100 ps from the root. The skew target
+at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
+so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus
+the 8 ps uncertainty, paid for with delay cells in the bank channels.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered once at entry and once more in each unit, so
+every unit leaves reset in the same cycle. While reset is asserted and until the units leave reset, every
+ready, valid and credit output is low. The block drives ``fab_link_rst_n``, a registered copy of its reset
+with the units' timing, so that the router's end of the configuration link resets with it.
+
+Scan
+====
+
+Full scan uses 8 chains on the west edge (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``). Every flop is
+swapped for its scan twin after synthesis, and the chains are stitched by location after global placement
+and balanced to within one flop. ASAP7 scan flops have only QN, so each chain inverts. The test enable of
+every clock gate is ``scan_en``. The scan ports stand in the RTL with the outputs tied low, and are listed
+as inserted for sign-off.
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 crossing the macros' M4 supply pins), sparse M7, and wide
+M8 and M9 straps. The M9 straps are the block's supply pins. Signals route on M2 to M7. The whole 2% static
+drop budget belongs to this level, since the block is flat.
+
+For IR drop sign-off adds 1.5 mW to each bank and 2.5 mW to each way on top of their Liberty power, about
+74 mW of macros at full load with the standard cells on top. At 0.7 V that is over 100 mA through the VDD
+straps, and 2% of the supply is 14 mV.
+
+Idle power
+==========
+
+Idle means every thread waits on a fabric channel with the clock running, every descriptor list and slot
+is empty, and no configuration packet is under way. Idle power is standard-cell power in the testbench's
+idle window, against standard-cell power in its workload window, both on the final netlist with extracted
+parasitics at the typical corner and the signed-off period. The requirement takes standard-cell power as
+its reference, so the idle figure counts the same cells. The target is 15% at both clocks. Macro power is
+reported beside it, including the SRAMs' 2.3 mW of Liberty leakage, which no gate removes.
