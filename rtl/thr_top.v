@@ -30,7 +30,6 @@ module thr_top (
   output reg          thr_redir_valid,
   output reg  [2:0]   thr_redir_thread,
   output reg  [14:2]  thr_redir_pc,
-  output reg          thr_redir_stop,
   output wire         thr_any_run_next
 );
 
@@ -159,9 +158,7 @@ module thr_top (
     end
   end
 
-  // The ic gate must also open for the edge after a redirect that stops the
-  // last running thread, so the redirect itself keeps it on.
-  assign thr_any_run_next = (|run_next) | (|redir_hit);
+  assign thr_any_run_next = |run_next;
 
   // redirect and start to fetch
   always @(posedge clk) begin
@@ -178,7 +175,6 @@ module thr_top (
   always @(posedge clk) begin
     thr_redir_thread <= redir_thread;
     thr_redir_pc <= redir_pc;
-    thr_redir_stop <= (redir_op != OP_JUMP);
     thr_start_thread <= wr_thread;
   end
 
