@@ -29,7 +29,17 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.136, "target_ns": 1.136}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "ifu_tb",
+    "files": ["tb/ifu_tb_pkg.sv", "tb/ifu_tb_memory.sv", "tb/ifu_tb_fetch.sv", "tb/ifu_tb_issue.sv",
+              "tb/ifu_tb_link.sv", "tb/ifu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 5,
+    "plusargs": ["+test=workload", "+test=idle", "+test=config", "+test=memory", "+test=hazard",
+                 "+test=fetch", "+test=reset", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=random +seed=3"]
+  },
   "spec": "doc/interface.rst",
   "model": "model/ifu_ref.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],
