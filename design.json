@@ -36,8 +36,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 5,
-    "plusargs": ["+test=workload", "+test=idle", "+test=config", "+test=memory", "+test=hazard",
-                 "+test=fetch", "+test=reset", "+test=random +seed=1", "+test=random +seed=2",
+    "plusargs": ["+test=workload", "+test=idle", "+test=config", "+test=memory", "+test=hazard", "+test=blocking",
+                 "+test=redirect", "+test=reset", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",

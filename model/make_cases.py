@@ -190,7 +190,7 @@ class Script:
 
     def redirect(self, thread, op, pc, channel=0, delay=0, now=False, levels=0):
         taken = self.registers.state[thread] == ref.STATE_RUNNING
-        flags = (0 if taken else REDIRECT_IGNORED) | (REDIRECT_NOW if now else 0)
+        flags = (REDIRECT_IGNORED | REDIRECT_NOW) if not taken else (REDIRECT_NOW if now else 0)
         self.add(REDIRECT, sub=thread, a=delay, b=pc, c=op, d=channel, e=flags)
         self.registers.redirect(thread, op, channel)
         if op == ref.OP_WAIT and taken and (levels >> channel) & 1:
@@ -578,21 +578,26 @@ def memory():
     return script
 
 
-def hazard():
-    script = Script("hazard", seed=15)
-    rng = script.random
+def descriptor_setup(name, seed):
+    """A script with issue flow control low, no retires, a little code, and lists placed 256 bytes apart."""
+    script = Script(name, seed=seed)
     script.phase()
     script.add(ISSUE_READY, sub=READY_LOW)
     script.add(RETIRE_MODE, sub=RETIRE_HOLD)
-    script.store_image(random_words(rng, CODE_BASE >> 3, 32))
+    script.store_image(random_words(script.random, CODE_BASE >> 3, 32))
     script.invalidate()
     address = [0x1000]
 
-    def place(thread, descriptors, arm=True):
+    def place(thread, descriptors):
         first = address[0]
         address[0] += 0x100
-        words = script.store_list(first, descriptors)
-        return first, words
+        return first, script.store_list(first, descriptors)
+
+    return script, place
+
+
+def hazard():
+    script, place = descriptor_setup("hazard", 15)
 
     # each pair: the two slots are full when ready rises, and the model decides the hazard
     def pair(first, second, note_thread=(4, 5)):
@@ -605,8 +610,7 @@ def hazard():
         a_id = script.place_list(one, a_addr, [first])[0]
         b_id = script.place_list(two, b_addr, [second])[0]
         script.add(WAIT, a=60)
-        hazard_now = ref.is_hazard(first, second)
-        if hazard_now:
+        if ref.is_hazard(first, second):
             script.add(BURST, a=1)
             script.add(WAIT, a=30)
             script.add(ONE_OF, a=a_id, b=b_id)
@@ -615,6 +619,29 @@ def hazard():
             script.add(WAIT_ISSUED, a=b_id, b=100)
         else:
             script.add(BURST, a=2)
+        script.add(ISSUE_READY, sub=READY_LOW)
+        script.add(WAIT, a=4)
+        script.add(RETIRE, sub=RETIRE_ALL)
+        script.add(WAIT_RETIRED, b=100)
+
+    # a held entry strictly inside the candidate's range, issued first
+    def inside(held, candidate):
+        h_addr, h_words = place(4, [held])
+        c_addr, c_words = place(5, [candidate])
+        words = dict(h_words)
+        words.update(c_words)
+        script.store_image(words)
+        script.add(ISSUE_READY, sub=READY_HIGH)
+        h_id = script.place_list(4, h_addr, [held])[0]
+        script.add(WAIT_ISSUED, a=h_id, b=200)
+        c_id = script.place_list(5, c_addr, [candidate])[0]
+        script.add(WAIT, a=60)
+        if ref.is_hazard(candidate, held):
+            script.add(NOT_ISSUED, a=c_id)
+        else:
+            script.add(WAIT_ISSUED, a=c_id, b=1)
+        script.add(RETIRE, sub=RETIRE_RECORD, a=h_id)
+        script.add(WAIT_ISSUED, a=c_id, b=100)
         script.add(ISSUE_READY, sub=READY_LOW)
         script.add(WAIT, a=4)
         script.add(RETIRE, sub=RETIRE_ALL)
@@ -639,6 +666,9 @@ def hazard():
     pair(script.descriptor(4, 0x0FF0, 3, 8, ref.TYPE_FP32, writes=True), script.descriptor(5, 0x1000, 2, 8, ref.TYPE_INT8))
     pair(script.descriptor(6, 0x0700, 2, 4, ref.TYPE_FP32, writes=True),
          script.descriptor(7, 0x0708, 1, 1, ref.TYPE_INT8, writes=True), note_thread=(6, 7))
+    inside(script.descriptor(4, 0x0840, 1, 8, ref.TYPE_WORD, writes=True), script.descriptor(5, 0x0800, 32, 4, ref.TYPE_FP32))
+    inside(script.descriptor(4, 0x0A10, 2, 2, ref.TYPE_BF16), script.descriptor(5, 0x0A00, 8, 8, ref.TYPE_WORD, writes=True))
+    inside(script.descriptor(4, 0x0C00, 1, 8, ref.TYPE_WORD), script.descriptor(5, 0x0B00, 64, 8, ref.TYPE_WORD))
 
     # dependent descriptors of one thread, and a burst from eight full slots
     script.phase()
@@ -667,6 +697,60 @@ def hazard():
     script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_RETIRED, b=100)
     script.add(ISSUE_READY, sub=READY_LOW)
+
+    # R1 errors: each stops its thread with the code in THREAD_STATE, and later descriptors never issue
+    script.phase()
+    errors = [
+        (script.descriptor(0, 0x7FC0, 40, 2, ref.TYPE_BF16), "range past 32 KB"),
+        (script.descriptor(1, 0x0400, 0, 8, ref.TYPE_WORD), "length 0"),
+        (script.descriptor(2, 0x0400, 4, 8, ref.TYPE_WORD, thread=5), "thread field"),
+        (script.descriptor(3, 0x0400, 0, 8, ref.TYPE_WORD, thread=6), "length 0 before thread"),
+        (script.descriptor(4, 0x8000, 1, 1, ref.TYPE_INT8), "base past 32 KB"),
+        (script.descriptor(5, 0x0000, 0xFFFF, 0xFFFF, ref.TYPE_WORD), "product overflow"),
+        (script.descriptor(6, 0x0000, 0x8001, 1, ref.TYPE_INT8, thread=1), "range before thread"),
+        (script.descriptor(7, 0x7FF0, 2, 8, ref.TYPE_WORD, writes=True), "end 0x7FFF is legal"),
+    ]
+    words = {}
+    placed = []
+    for thread, (bad, _) in enumerate(errors):
+        chosen = [script.descriptor(thread, 0x6000 + 0x100 * thread, 2, 8, ref.TYPE_WORD), bad,
+                  script.descriptor(thread, 0x6800 + 0x100 * thread, 2, 8, ref.TYPE_WORD)]
+        where = place(thread, chosen)[0]
+        words.update(script.store_list(where, chosen))
+        placed.append((thread, where, chosen))
+    script.store_image(words)
+    script.add(ISSUE_READY, sub=READY_HIGH)
+    script.add(RETIRE_MODE, sub=RETIRE_AUTO, a=1, b=4)
+    for thread, where, chosen in placed:
+        script.place_list(thread, where, chosen)
+    script.add(WAIT, a=200)
+    for thread in range(ref.THREADS):
+        script.read(ref.thread_register(thread, ref.THREAD_STATE), poll=40)
+        script.read(ref.thread_register(thread, ref.DLIST_COUNT))
+    script.read(ref.REG_STATUS, mask=0x0000FFFF)
+    script.config_wait()
+    script.add(WAIT_ALL_ISSUED, b=300)
+    script.add(WAIT_RETIRED, b=200)
+
+    # a start clears the fault, and the thread's list works again
+    script.phase()
+    script.set_start(2, CODE_BASE)
+    script.add(DEC_READY, sub=READY_HIGH)
+    script.go(2)
+    script.halt(2)
+    script.read(ref.thread_register(2, ref.THREAD_STATE), poll=20)
+    again = [script.descriptor(2, 0x6200, 1, 8, ref.TYPE_WORD)]
+    where = place(2, again)[0]
+    script.store_image(script.store_list(where, again))
+    identity = script.place_list(2, where, again)[0]
+    script.add(WAIT_ISSUED, a=identity, b=200)
+    script.add(WAIT_RETIRED, b=100)
+    script.config_wait()
+    return script
+
+
+def blocking():
+    script, place = descriptor_setup("blocking", 18)
 
     # R2: a thread blocked by a hazard does not hold back another thread, and retires that are ignored
     script.phase()
@@ -748,59 +832,12 @@ def hazard():
     script.add(RETIRE_MODE, sub=RETIRE_HOLD)
     script.registers.valid_entries = 0
 
-    # R1 errors: each stops its thread with the code in THREAD_STATE, and later descriptors never issue
-    script.phase()
-    errors = [
-        (script.descriptor(0, 0x7FC0, 40, 2, ref.TYPE_BF16), "range past 32 KB"),
-        (script.descriptor(1, 0x0400, 0, 8, ref.TYPE_WORD), "length 0"),
-        (script.descriptor(2, 0x0400, 4, 8, ref.TYPE_WORD, thread=5), "thread field"),
-        (script.descriptor(3, 0x0400, 0, 8, ref.TYPE_WORD, thread=6), "length 0 before thread"),
-        (script.descriptor(4, 0x8000, 1, 1, ref.TYPE_INT8), "base past 32 KB"),
-        (script.descriptor(5, 0x0000, 0xFFFF, 0xFFFF, ref.TYPE_WORD), "product overflow"),
-        (script.descriptor(6, 0x0000, 0x8001, 1, ref.TYPE_INT8, thread=1), "range before thread"),
-        (script.descriptor(7, 0x7FF0, 2, 8, ref.TYPE_WORD, writes=True), "end 0x7FFF is legal"),
-    ]
-    words = {}
-    placed = []
-    for thread, (bad, _) in enumerate(errors):
-        chosen = [script.descriptor(thread, 0x6000 + 0x100 * thread, 2, 8, ref.TYPE_WORD), bad,
-                  script.descriptor(thread, 0x6800 + 0x100 * thread, 2, 8, ref.TYPE_WORD)]
-        where = place(thread, chosen)[0]
-        words.update(script.store_list(where, chosen))
-        placed.append((thread, where, chosen))
-    script.store_image(words)
-    script.add(ISSUE_READY, sub=READY_HIGH)
-    script.add(RETIRE_MODE, sub=RETIRE_AUTO, a=1, b=4)
-    for thread, where, chosen in placed:
-        script.place_list(thread, where, chosen)
-    script.add(WAIT, a=200)
-    for thread in range(ref.THREADS):
-        script.read(ref.thread_register(thread, ref.THREAD_STATE), poll=40)
-        script.read(ref.thread_register(thread, ref.DLIST_COUNT))
-    script.read(ref.REG_STATUS, mask=0x0000FFFF)
-    script.config_wait()
-    script.add(WAIT_ALL_ISSUED, b=300)
-    script.add(WAIT_RETIRED, b=200)
-
-    # a start clears the fault, and the thread's list works again
-    script.phase()
-    script.set_start(2, CODE_BASE)
-    script.add(DEC_READY, sub=READY_HIGH)
-    script.go(2)
-    script.halt(2)
-    script.read(ref.thread_register(2, ref.THREAD_STATE), poll=20)
-    again = [script.descriptor(2, 0x6200, 1, 8, ref.TYPE_WORD)]
-    where = place(2, again)[0]
-    script.store_image(script.store_list(where, again))
-    identity = script.place_list(2, where, again)[0]
-    script.add(WAIT_ISSUED, a=identity, b=200)
-    script.add(WAIT_RETIRED, b=100)
     script.config_wait()
     return script
 
 
-def fetch():
-    script = Script("fetch", seed=16)
+def redirect():
+    script = Script("redirect", seed=16)
     rng = script.random
     script.phase()
     image = random_words(rng, CODE_BASE >> 3, 512)
@@ -1076,7 +1113,8 @@ CASES = {
     "config": config,
     "memory": memory,
     "hazard": hazard,
-    "fetch": fetch,
+    "blocking": blocking,
+    "redirect": redirect,
     "reset": reset,
 }
 
