@@ -1,0 +1,136 @@
+# Sandgrouse-IFU implementation flow: synthesis, floorplan and placement of the ifu level.
+#
+# Every stage keeps its database in $(BUILD_DIR) and a stamp named after a hash of what it reads:
+# its scripts, the values of its settings and the stamp of the stage before it. A stage reruns only
+# when that hash changes, so an edit restarts the flow from the first stage that reads the edited
+# file. Later stages (cts, route, final, gds) join the chain the same way.
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/ifu
+NUM_CORES ?= 8
+DESIGN_TOP := sandgrouse_ifu
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+STAMPS := $(BUILD_DIR)/stamps
+
+include flow/settings.mk
+
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(DESIGN_JSON) 2>/dev/null)
+
+export FLOW_HOME BUILD_DIR NUM_CORES DESIGN_TOP DESIGN_FILES FUNC_SDC SHIFT_SDC
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS MAKE_TRACKS SET_RC_TCL DONT_USE_CELLS
+export SYNTH_LIBS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD_FF TIE_HIGH TIE_LOW ADDER_MAP ABC_SCRIPT
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE PIN_FILE
+export ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SCAN_CHAINS SETUP_MARGIN_PS REPAIR_PERIOD_PS REPORT_PERIODS_PS
+
+# stage inputs: files whose content counts, and settings whose values count
+SYNTH_FILES := flow/synth.tcl $(DESIGN_FILES)
+SYNTH_VARS := DESIGN_TOP DESIGN_FILES SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_DRIVER \
+  SYNTH_LOAD_FF TIE_HIGH TIE_LOW ADDER_MAP ABC_SCRIPT
+OPENROAD_FILES := flow/setup.tcl $(FUNC_SDC)
+OPENROAD_VARS := REPAIR_PERIOD_PS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS SET_RC_TCL
+FLOORPLAN_FILES := $(OPENROAD_FILES) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+  flow/pdn.tcl $(PIN_FILE)
+FLOORPLAN_VARS := $(OPENROAD_VARS) MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_WIDTH \
+  MACRO_HALO TAP_CELL TAP_DISTANCE
+GPL_FILES := $(OPENROAD_FILES) flow/gpl.tcl flow/scan_stitch.tcl
+GPL_VARS := $(OPENROAD_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SCAN_CHAINS
+PLACE_FILES := $(OPENROAD_FILES) flow/place.tcl flow/report.tcl
+PLACE_VARS := $(OPENROAD_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS SETUP_MARGIN_PS REPORT_PERIODS_PS
+
+# $(call stage_hash,previous hash,files,variables)
+stage_hash = $(shell { echo '$(1)'; cat $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha1sum | cut -c1-16)
+
+SYNTH_HASH := $(call stage_hash,,$(SYNTH_FILES),$(SYNTH_VARS))
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_FILES),$(FLOORPLAN_VARS))
+GPL_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(GPL_FILES),$(GPL_VARS))
+PLACE_HASH := $(call stage_hash,$(GPL_HASH),$(PLACE_FILES),$(PLACE_VARS))
+
+# a stage whose database is gone runs again, whatever its stamp says
+$(foreach stage,synth.v floorplan.odb gpl.odb place.odb,\
+  $(if $(wildcard $(BUILD_DIR)/$(stage)),,$(shell rm -f $(STAMPS)/$(basename $(stage))-*)))
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# $(call run_stage,name,command)
+define run_stage
+	@mkdir -p $(STAMPS) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(STAMPS)/$(1)-*
+	@echo "== $(1) (log in $(BUILD_DIR)/logs/$(1).log)"
+	@start=$$(date +%s); $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/$(1).log; echo "$(1) failed"; exit 1; }; \
+	  echo "== $(1) took $$(( $$(date +%s) - start )) s"
+	@touch $@
+endef
+
+.PHONY: synth floorplan gpl place cells check-floorplan test-check-floorplan clean
+
+# the floorplan check reads the latest placed database
+CHECKED_DB ?= $(firstword $(wildcard $(BUILD_DIR)/place.odb $(BUILD_DIR)/gpl.odb) $(BUILD_DIR)/gpl.odb)
+CHECK_FLOORPLAN = openroad -python scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.odb \
+  --pins $(PIN_FILE)
+
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+gpl: $(STAMPS)/gpl-$(GPL_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+
+$(STAMPS)/synth-$(SYNTH_HASH):
+	@test -n "$(DESIGN_FILES)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@grep -E "^(floorplan|pins|scan):" $(BUILD_DIR)/logs/floorplan.log
+
+$(STAMPS)/gpl-$(GPL_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(call run_stage,gpl,$(OPENROAD) flow/gpl.tcl)
+	@grep -E "^(scan|timing):" $(BUILD_DIR)/logs/gpl.log
+
+$(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/gpl-$(GPL_HASH)
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	@grep -E "^timing:" $(BUILD_DIR)/logs/place.log
+
+# synthesized cell count, without the macros
+cells: synth
+	@awk '/^ +[0-9]+ +[0-9.E+]+ +cells$$/ {total = $$1} \
+	  /fakeram/ {macros += $$1} /DFFHQN/ {flops += $$1} \
+	  /Chip area/ {area = $$NF} \
+	  END {printf "cells: %d logic cells (%d flops) and %d macros, %s um2 with macros\n", total - macros, flops, macros, area}' \
+	  $(BUILD_DIR)/reports/synth_stat.txt
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --placed $(CHECKED_DB) --settings flow/settings.mk 2>&1 | grep -v -E "^(OpenROAD |Features |This program|Components |\[WARNING ORD-0039\]|swig)"
+
+# The check must reject an unreadable database, a damaged one and bad settings, each for its reasons.
+test-check-floorplan:
+	@mkdir -p $(BUILD_DIR)/tests
+	@GOOD_DB=$(CHECKED_DB) BAD_DB=$(BUILD_DIR)/tests/bad.odb \
+	  openroad -no_init -exit tests/cases/bad_floorplan.tcl > $(BUILD_DIR)/tests/bad_floorplan.log 2>&1
+	@passed=0; failed=0; \
+	expect() { \
+	  name=$$1; shift; log=$(BUILD_DIR)/tests/$$name.log; \
+	  if $(CHECK_FLOORPLAN) $$ARGS > $$log 2>&1; then echo "$$name: accepted"; failed=$$((failed + 1)); return; fi; \
+	  for text in "$$@"; do \
+	    grep -q -- "$$text" $$log || { echo "$$name: rejected without '$$text'"; failed=$$((failed + 1)); return; }; \
+	  done; \
+	  echo "$$name: rejected"; passed=$$((passed + 1)); \
+	}; \
+	ARGS="--placed $(BUILD_DIR)/tests/missing.odb --settings flow/settings.mk"; \
+	expect missing_database "cannot read the inputs"; \
+	ARGS="--placed $(BUILD_DIR)/tests/bad.odb --settings flow/settings.mk"; \
+	expect bad_floorplan "bank 1 (column 0) has its pins on the west" "port dec_ready is on the north edge" \
+	  "chain 3 forks or breaks after 1 flops" "within the 2 um macro halo"; \
+	ARGS="--placed $(CHECKED_DB) --settings tests/cases/bad_settings.mk"; \
+	expect bad_settings "CORE_UTILIZATION is 70" "ROUTING_LAYERS reaches M8"; \
+	echo "check_floorplan rejections: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD_DIR)

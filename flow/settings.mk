@@ -1,0 +1,63 @@
+# Flow settings for the ifu level, by stage. The Makefile exports each variable to the tools and
+# hashes the ones that a stage reads, so changing one reruns that stage and the ones after it.
+
+# platform, read in place
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# Vt flavours: the first gives the flops and the clock tree, SLVT is left to repair
+SYNTH_VT := L R
+REPAIR_VT := L R SL
+VT_NAMES_L := LVT
+VT_NAMES_R := RVT
+VT_NAMES_SL := SLVT
+cell_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(2),$(foreach group,AO_$(VT_NAMES_$(vt))_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(VT_NAMES_$(vt))_$(1)_nldm_220122.lib.gz OA_$(VT_NAMES_$(vt))_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(VT_NAMES_$(vt))_$(1)_nldm_211120.lib.gz SEQ_$(VT_NAMES_$(vt))_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+
+# macros: one typical view, used at every corner
+MACROS := fakeram_256x64 fakeram7_64x256
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+CELL_LEFS := $(call cell_lefs,$(REPAIR_VT))
+SLOW_LIBS := $(call corner_libs,SS,$(REPAIR_VT)) $(MACRO_LIBS)
+FAST_LIBS := $(call corner_libs,FF,$(REPAIR_VT)) $(MACRO_LIBS)
+
+# Fractional drives block pin access. The scan and clock gate cells are placed by the flow and the
+# RTL only, and DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# synthesis: slow corner, designed for the 915 MHz period
+SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VT))
+SYNTH_PERIOD_PS := 1092
+SYNTH_DRIVER := BUFx2_ASAP7_75t_L
+SYNTH_LOAD_FF := 3.9
+TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+TIE_LOW := TIELOx1_ASAP7_75t_L L
+ADDER_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+
+# floorplan
+CORE_UTILIZATION := 54
+CORE_ASPECT := 1.2
+CORE_MARGIN := 2.16
+CHANNEL_WIDTH := 20
+MACRO_HALO := 2
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+PIN_FILE := flow/pins/ifu.pins
+
+# placement and repair; signals stay below the M8 and M9 supply straps
+ROUTING_LAYERS := M2-M7
+CLOCK_ROUTING_LAYERS := M4-M7
+PLACE_DENSITY := 0.62
+PLACE_PAD := 1
+SCAN_CHAINS := 8
+SETUP_MARGIN_PS := 20
+REPAIR_PERIOD_PS := 1092
+REPORT_PERIODS_PS := 1136 1092
