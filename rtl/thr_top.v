@@ -158,7 +158,9 @@ module thr_top (
     end
   end
 
-  assign thr_any_run_next = |run_next;
+  // A thread that runs for one cycle and is then stopped by a redirect still needs the fetch
+  // clock in the cycle of thr_redir_valid, or its resume address is lost.
+  assign thr_any_run_next = |run_next | |redir_hit;
 
   // redirect and start to fetch
   always @(posedge clk) begin
