@@ -315,14 +315,20 @@ def workload():
         script.go(thread)
     script.add(ISSUE_READY, sub=READY_HIGH)
     script.add(RETIRE_MODE, sub=RETIRE_AUTO, a=3, b=6)
+    firsts = []
     for thread in range(ref.THREADS):
         first = len(script.descriptors)
+        firsts.append(first)
         for descriptor in descriptors[thread]:
             script.declare(descriptor, listed=False)
         script.add(LIST_LOOP, sub=thread, a=first, b=LIST_BASE + thread * 0x400, c=4, d=block_stride, e=blocks)
     # two loads and a store each cycle on banks 8 to 15, three banks apart
     script.add(MEM_STREAM, sub=7, a=4200, b=data_base >> 3, c=256, d=0x88163)
-    script.add(WAIT, a=1200)
+    for thread in range(ref.THREADS):
+        script.add(WAIT_BUNDLES, sub=thread, a=16, b=1000)
+    for first in firsts:
+        script.add(WAIT_ISSUED, a=first, b=1000)
+    script.add(WAIT, a=600)
     script.add(MARK, sub=MARK_WORKLOAD_START)
     script.add(WAIT, a=2400)
     script.add(MARK, sub=MARK_WORKLOAD_END)
@@ -1037,7 +1043,7 @@ def random_case(seed):
     faulting = set(rng.sample(range(ref.THREADS), 2))
     for thread in range(ref.THREADS):
         chosen = []
-        for position in range(rng.randrange(4, 20)):
+        for position in range(rng.randrange(12, 40)):
             kind = rng.randrange(4)
             chosen.append(script.descriptor(thread, 0x4000 + rng.randrange(0, 0x400), rng.randrange(1, 12),
                                             rng.choice((0, 1, 2, 4, 8, 16)), kind, writes=rng.random() < 0.3,
@@ -1049,7 +1055,8 @@ def random_case(seed):
                 script.descriptor(thread, 0x4000, 2, 4, ref.TYPE_FP32, thread=(thread + 1) % 8),
             ])
             chosen.insert(rng.randrange(1, len(chosen)), bad)
-        plans[thread] = (LIST_BASE + 0x200 * thread, chosen)
+        assert 16 * len(chosen) <= 0x400
+        plans[thread] = (LIST_BASE + 0x400 * thread, chosen)
         image.update(script.store_list(*plans[thread]))
     script.store_image(image)
     script.invalidate()
@@ -1074,14 +1081,14 @@ def random_case(seed):
     script.store_image({word: rng.getrandbits(64) for word in sorted(set(words))})
     streams = [[], [], []]
     for port in range(3):
-        for _ in range(500):
+        for _ in range(1500):
             gap = rng.choice((0, 0, 0, 0, 1, 2, 5))
             data = rng.getrandbits(64) if port == ref.STORE else None
             streams[port].append((gap, rng.choice(words), data))
     script.memory_streams(streams)
 
     # configuration traffic in between
-    for _ in range(24):
+    for _ in range(60):
         choice = rng.randrange(3)
         if choice == 0:
             script.read(ref.REG_ID)

@@ -430,7 +430,10 @@ module ifu_tb;
       OP_WAIT_ALL_ISSUED: begin
         limit = cycle + b;
         while (!u_issue.all_issued() && cycle < limit) @(tick);
-        if (!u_issue.all_issued()) fail("descriptors left unissued");
+        if (!u_issue.all_issued()) begin
+          fail("descriptors left unissued");
+          u_issue.describe();
+        end
       end
       OP_WAIT_RETIRED: begin
         limit = cycle + b;

@@ -183,6 +183,33 @@ module ifu_tb_issue (
     return 1;
   endfunction
 
+  function automatic void describe();
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (expected_size(thread) != 0) begin
+        int record;
+        case (thread)
+          0: record = expected0[0];
+          1: record = expected1[0];
+          2: record = expected2[0];
+          3: record = expected3[0];
+          4: record = expected4[0];
+          5: record = expected5[0];
+          6: record = expected6[0];
+          default: record = expected7[0];
+        endcase
+        note($sformatf("thread %0d has %0d descriptors left, next %0d words %03h to %03h write %0d", thread,
+                       expected_size(thread), record, word_first(record_entry[record]), word_last(record_entry[record]),
+                       record_entry[record][50]));
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_valid[entry]) begin
+        note($sformatf("entry %0d holds descriptor %0d of thread %0d, retire sampled %0d", entry, entry_record[entry],
+                       record_thread[entry_record[entry]], entry_retired[entry]));
+      end
+    end
+  endfunction
+
   function automatic int valid_count();
     int count;
     count = 0;
@@ -291,6 +318,7 @@ module ifu_tb_issue (
       end
     end
 
+    if (trace) note($sformatf("issue descriptor %0d of thread %0d into entry %0d", record, thread, entry));
     entry_valid[entry] = 1;
     entry_record[entry] = record;
     entry_retired[entry] = NEVER;
