@@ -322,13 +322,14 @@ def workload():
         for descriptor in descriptors[thread]:
             script.declare(descriptor, listed=False)
         script.add(LIST_LOOP, sub=thread, a=first, b=LIST_BASE + thread * 0x400, c=4, d=block_stride, e=blocks)
-    # two loads and a store each cycle on banks 8 to 15, three banks apart
-    script.add(MEM_STREAM, sub=7, a=4200, b=data_base >> 3, c=256, d=0x88163)
     for thread in range(ref.THREADS):
         script.add(WAIT_BUNDLES, sub=thread, a=16, b=1000)
     for first in firsts:
         script.add(WAIT_ISSUED, a=first, b=1000)
-    script.add(WAIT, a=600)
+    script.add(WAIT, a=400)
+    # two loads and a store each cycle on banks 8 to 15, three banks apart, past both ends of the window
+    script.add(MEM_STREAM, sub=7, a=3000, b=data_base >> 3, c=256, d=0x88163)
+    script.add(WAIT, a=200)
     script.add(MARK, sub=MARK_WORKLOAD_START)
     script.add(WAIT, a=2400)
     script.add(MARK, sub=MARK_WORKLOAD_END)

@@ -1,0 +1,181 @@
+============
+Verification
+============
+
+The block is verified at its ports by a self-checking testbench, ``ifu_tb``, written from the interface
+specification without reference to the RTL's internals. A Python reference model gives the expected
+results. The testbench drives every input at the falling edge of the clock and judges every output there,
+so it behaves the same on the RTL and on the netlists, and it judges nothing before a reset has acted.
+
+How the testbench works
+=======================
+
+Each run reads one script from ``tests/cases``. The scripts are written by ``model/make_cases.py``, which
+builds every test step by step while ``model/ifu_ref.py`` follows the block's state, so each expected value
+in a script comes from the model. A script is a list of 320-bit records: stores that fill the local memory,
+configuration packets with their expected replies, descriptor records with the model's register file
+entry and error code, memory request streams with the model's take cycle, return cycle and data for each
+request, thread starts, redirects, and waits with time limits.
+
+Four agents sit around the design, one for each interface. Each keeps its own scoreboard, which applies the
+rules of the interface specification to what it sees, and compares with the script where the script gives
+a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Agent
+     - What it drives and checks
+   * - Memory ports
+     - Presents requests and holds them until taken. It models the two-entry queues and the bank order rules,
+       and checks ``ready`` in every cycle, the return cycle of every load (exactly t+4 without a conflict),
+       the returned data against the memory image, and the model's take and return cycles in model phases.
+       Stores not yet written when a reset acts make their word unknown.
+   * - Decode
+     - Drives ``dec_ready``, redirects and channel levels. It checks that a bundle comes only two cycles after
+       ``dec_ready`` was high, that every bundle is the next one of its thread in program order, from the right
+       start, jump or resume address, with the content of memory, that no old-path bundle follows a redirect
+       and that no thread fetches while idle, halted or waiting on a low channel.
+   * - Descriptors
+     - Drives ``dp_issue_ready``, retires and both read ports. Each issue must be the next descriptor of its
+       thread, go into the lowest free entry, and obey the hazard and reservation rules as the entries stood
+       in the decision cycle, with retires freeing entries two cycles after they are sampled. The read ports
+       are checked two cycles after each index, and the content of each issued entry against the model.
+   * - Router
+     - Sends packets only with ingress credits, keeps a 4-word egress buffer and returns a credit for each
+       word it frees. It checks every reply, that the block never overfills the router's buffer, and that it
+       never returns more credits than words sent.
+
+Around reset the top level checks that every ready, valid and credit output is low from cycle t+3 through
+cycle r+2 and that ``fab_link_rst_n`` is low exactly from t+2 to r+1. The router end resets with
+``fab_link_rst_n``. A watchdog stops any run at 200,000 cycles, and every wait in a script has its own
+time limit. The local memory is filled only through the store port, so the runs hold from a random start
+of every register and memory, as gate-level simulation starts them.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 28
+
+   * - Run
+     - What it checks
+     - Review finding
+     - Model check counterexample
+   * - ``workload``
+     - Eight threads loop on 3.5 KB of cached code with ``dec_ready`` high, eight looping descriptor lists
+       issue with retires 3 to 6 cycles later, and two loads and a store go every cycle without bank conflicts.
+       Every bundle, issue and load is checked. It prints the four rates over a 2,400-cycle window.
+     - R5 throughput
+     -
+   * - ``idle``
+     - All threads wait on low channels with empty lists. The router holds four reply words, so the block's
+       egress credits are spent, and returns them one by one in the idle window. A status read then gets its
+       reply, and raising one channel wakes its thread at the resume address.
+     - R7
+     -
+   * - ``config``
+     - Reset value of every register and of unmapped addresses, read and write of every field, writes to
+       read-only and unmapped addresses and to aliases above 0x030, reserved header bits, tags, dropped
+       packets up to saturation, data words that look like dropped headers, six reads against a full router
+       buffer, list registers of threads in fault, and start against halt in one write.
+     - R7, R8 credits
+     -
+   * - ``memory``
+     - An isolated load and store to each column after idle at exactly four cycles, then with two threads
+       filling from local memory: load and store to one word in one cycle and in neighbouring cycles, two
+       loads to one bank, three ports to one bank, the next conflict-free load, both load ports on one bank
+       until the queues fill, sustained conflict-free traffic, and random conflicts on twelve words.
+     - R3, R5
+     - a request overtaking a second queued request for its bank, the wrong port priority, ready computed
+       before the capture of the cycle, the one-cycle rule for a request with no older request for its bank
+   * - ``hazard``
+     - Pairs of descriptors in two full slots, issued on consecutive cycles, with the model's hazard decision:
+       FP32 write at 0x100 against reads at 0x106 and 0x108, bytes of one word, reads only, word boundaries,
+       stride 0, ranges that contain each other, the top of memory. Held ranges inside the candidate. A burst
+       of eight from full slots with dependent descriptors of one thread. Errors: 0x7FC0 past 32 KB, length 0,
+       thread field, the order of codes, base past 32 KB, product overflow, and an end of exactly 0x7FFF,
+       each seen in ``THREAD_STATE`` and ``STATUS``, then a start that clears the fault.
+     - R1, R4
+     - a byte compare in place of word indices, a compare of the first word alone, the entry written a
+       cycle late
+   * - ``blocking``
+     - A thread blocked by a hazard while another issues six descriptors, retires of indices 14 to 31 that
+       must be ignored, then one thread filling the register file up to the reservation (nine entries, the
+       model's figure) while each other thread still gets its entry, and ``STATUS`` counting 9 and then 16.
+     - R2
+     - no reservation, held counts that drift from the entries, a picker that moves on only when it issues
+   * - ``redirect``
+     - Start at a second word, wrap from 0x7FF8 to 0, jumps with ignored address bits at every delay after the
+       previous one to cached and missing lines with ``dec_ready`` high and random, jumps during a fill, wait
+       and halt at every delay, wake by a channel, a wait on a channel already high, redirects for a thread
+       that is not running, five threads missing at once, and new code after an invalidate.
+     - R6
+     -
+   * - ``reset``
+     - Three resets of 1, 2 and 6 cycles in the middle of fetch, issue, loads and stores with conflicts, a
+       packet cut after its header and replies in the router's buffer. In the first cycle after each reset a
+       load, a store, a retire, a redirect and a status read are presented. Afterwards threads and lists run
+       again and every data word is read back.
+     - R8
+     -
+   * - ``random`` seeds 1 to 3
+     - Six threads with random jumps, waits, channel levels and ``dec_ready``. Eight lists of 12 to 40
+       descriptors in a 1 KB window with 30% writes, errors in two lists, random ``dp_issue_ready`` and retire
+       delays. 4,500 memory requests with random gaps on 40 words, each with the model's take cycle, return
+       cycle and data. Configuration reads, writes and dropped packets in between. Final thread states, list
+       counts and ``STATUS`` from the model.
+     - all
+     - all of the above
+
+The R2 and R4 cases run at the 16 entries of the block as built. The design review asks for R4 at 12 and
+20 entries as well, which the testbench cannot do, since it does not override the design's parameters.
+
+Measured figures
+================
+
+On the RTL at 1.136 ns the workload run gives these rates over its 2,400-cycle window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Figure
+     - Measured
+     - Goal
+   * - ``fetch_rate`` (bundles per cycle)
+     - 1.0000
+     - 0.995
+   * - ``desc_rate`` (issues per cycle)
+     - 0.5000
+     - 0.495
+   * - ``load_rate`` (loads per cycle)
+     - 2.0000
+     - 1.99
+   * - ``store_rate`` (stores per cycle)
+     - 1.0000
+     - 0.995
+
+The fetch rate counts only the bundles that decode keeps, not the one presented in a redirect cycle.
+Eight threads share the loop, which hides the restart of the thread that jumps. Descriptor prefetch reads
+over the internal port only banks that no datapath request uses, so the workload places its descriptor
+lists in bank pairs 0 to 3 as blocks of four descriptors, armed again block by block, and streams its
+loads and stores through banks 8 to 15. With the lists spread over all banks the rate falls to about 0.38,
+because the datapath then takes the bank pair that the prefetcher needs about a quarter of the time.
+
+All eleven runs take under 0.2 s of processor time together on the RTL.
+
+Misses and limits
+=================
+
+* R4 is run at 16 entries only.
+* Bundles presented in a redirect cycle are checked for program order but not counted.
+* Where the interface leaves an outcome free, nothing is checked: the order of fills and descriptor reads
+  against stores still queued, and the moment a configuration command, a halt or a wake takes effect.
+  A halted thread may present bundles for 40 cycles after the halt was sent, and a thread that faults
+  may stop at any time.
+* The wait channel field of ``THREAD_STATE`` is checked only while the thread waits, and the fault code
+  after a halt is not checked.
+* The register file content is not checked after a reset until the entry is written again.
