@@ -1,9 +1,10 @@
 // End address and error code of a returned descriptor, in two stages. In the cycle of the
 // return we form the sixteen partial products of length x stride and add -stride, the base and
 // the element size as three more rows, since base + (length - 1) x stride + size - 1 equals
-// base + length x stride + ~stride + size (mod 2^32). Four carry-save levels leave four rows
-// for the stage register. The second stage reduces them to two, adds the low 15 bits and tests
-// whether the upper 17 bits of the sum are zero, which decides the end-past-32-KB error.
+// base + length x stride + ~stride + size (mod 2^32). Six carry-save levels leave a sum and a
+// carry row for the stage register. The second stage adds their low 15 bits and tests whether
+// the upper 17 bits of the sum are zero, which decides the end-past-32-KB error early enough
+// for the register file to compare the new range in the same cycle.
 module dpf_end (
   input  wire        clk,
   input  wire        rst_n,
@@ -45,24 +46,30 @@ module dpf_end (
   assign rows_18[32*16 +: 32] = {16'hFFFF, ~stride};
   assign rows_18[32*17 +: 32] = {16'b0, base};
 
-  // first stage: 18 rows to 4
+  // first stage: 18 rows to 2
   wire [32*12-1:0] rows_12;
   wire [32*8-1:0]  rows_8;
   wire [32*6-1:0]  rows_6;
   wire [32*4-1:0]  rows_4;
+  wire [32*3-1:0]  rows_3;
+  wire [32*2-1:0]  rows_2;
 
   dpf_csa_level #(.ROWS(18)) u_level1 (.rows_in(rows_18), .rows_out(rows_12));
   dpf_csa_level #(.ROWS(12)) u_level2 (.rows_in(rows_12), .rows_out(rows_8));
   dpf_csa_level #(.ROWS(8))  u_level3 (.rows_in(rows_8),  .rows_out(rows_6));
   dpf_csa_level #(.ROWS(6))  u_level4 (.rows_in(rows_6),  .rows_out(rows_4));
+  dpf_csa_level #(.ROWS(4))  u_level5 (.rows_in(rows_4),  .rows_out(rows_3));
+  dpf_csa_level #(.ROWS(3))  u_level6 (.rows_in(rows_3),  .rows_out(rows_2));
 
   // stage register
-  reg [32*4-1:0] stage_rows;
-  reg            stage_length_zero;
-  reg            stage_wrong_thread;
+  reg [31:0] sum_row;
+  reg [31:0] carry_row;
+  reg        stage_length_zero;
+  reg        stage_wrong_thread;
 
   always @(posedge clk) begin
-    stage_rows <= rows_4;
+    sum_row <= rows_2[31:0];
+    carry_row <= rows_2[63:32];
     stage_length_zero <= length == 16'd0;
     stage_wrong_thread <= owner != return_thread;
   end
@@ -76,18 +83,23 @@ module dpf_end (
       finish <= return_select & {8{return_valid}};
   end
 
-  // second stage: 4 rows to 2
-  wire [32*3-1:0] rows_3;
-  wire [32*2-1:0] rows_2;
+  // Second stage: low 15 bits of the end address. The register file compares them in this
+  // same cycle, so the carries come from a parallel prefix (Kogge-Stone) network.
+  integer span;
+  reg [14:0] group_generate;
+  reg [14:0] group_propagate;
 
-  dpf_csa_level #(.ROWS(4)) u_level5 (.rows_in(stage_rows), .rows_out(rows_3));
-  dpf_csa_level #(.ROWS(3)) u_level6 (.rows_in(rows_3),     .rows_out(rows_2));
+  always @(*) begin
+    group_generate = sum_row[14:0] & carry_row[14:0];
+    group_propagate = sum_row[14:0] ^ carry_row[14:0];
+    for (span = 1; span < 15; span = span * 2) begin
+      group_generate = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & ((group_propagate << span) | ((15'd1 << span) - 15'd1));
+    end
+  end
 
-  wire [31:0] sum_row = rows_2[31:0];
-  wire [31:0] carry_row = rows_2[63:32];
-
-  // low 15 bits of the end address
-  wire [15:0] low_sum = {1'b0, sum_row[14:0]} + {1'b0, carry_row[14:0]};
+  wire [14:0] half_sum = sum_row[14:0] ^ carry_row[14:0];
+  wire [15:0] low_sum = {group_generate[14], half_sum ^ {group_generate[13:0], 1'b0}};
   assign end_address = low_sum[14:0];
 
   // The upper sum A + B + carry is zero (mod 2^17) exactly when every bit's A ^ B equals the

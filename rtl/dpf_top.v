@@ -34,6 +34,7 @@ module dpf_top (
   output wire [95:0]   dpf_slot_last,
   output wire [7:0]    dpf_slot_write,
   output wire [7:0]    dpf_slot_fill,
+  output wire [11:0]   dpf_fill_last,
   input  wire [7:0]    drf_slot_take,
 
   output reg           dpf_busy
@@ -41,7 +42,7 @@ module dpf_top (
 
   integer i;
 
-  wire [7:0]  count_nonzero;
+  wire [7:0]  more;
   wire [7:0]  pending;
   wire [87:0] list_addresses;
   wire [127:0] list_counts;
@@ -77,28 +78,38 @@ module dpf_top (
       after_last[i] = after_last[i-1] | walk_last[i-1];
   end
 
-  wire [7:0] walk_ready = count_nonzero & ~pending & ~thr_fault;
+  wire [7:0] walk_ready = more & ~pending & ~thr_fault;
   wire [7:0] walk_empty = walk_ready & ~dpf_slot_valid;
   wire [7:0] walk_taken = walk_ready & drf_slot_take;
   wire [7:0] empty_later = walk_empty & after_last;
   wire [7:0] empty_order = (|empty_later) ? empty_later : walk_empty;
   wire [7:0] empty_pick = empty_order & (~empty_order + 8'd1);
+  wire       any_empty = |walk_empty;
   wire       request_free = ~pf_req_valid | pf_req_ready;
-  wire [7:0] launch = {8{request_free}} & ((|walk_empty) ? empty_pick : walk_taken);
+  wire [7:0] launch = {8{request_free}} & (any_empty ? empty_pick : walk_taken);
 
-  // request address and tag
-  reg [10:0] launch_address;
-  wire [2:0] launch_thread;
+  // Request address and tag. The taken thread is known only late in the cycle, so both
+  // choices are prepared and the register loads whenever the request register is free.
+  reg  [10:0] empty_address;
+  reg  [10:0] taken_address;
+  wire [2:0]  empty_thread;
+  wire [2:0]  taken_thread;
 
   always @(*) begin
-    launch_address = 11'd0;
-    for (i = 0; i < 8; i = i + 1)
-      launch_address = launch_address | (list_addresses[11*i +: 11] & {11{launch[i]}});
+    empty_address = 11'd0;
+    taken_address = 11'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      empty_address = empty_address | (list_addresses[11*i +: 11] & {11{empty_pick[i]}});
+      taken_address = taken_address | (list_addresses[11*i +: 11] & {11{drf_slot_take[i]}});
+    end
   end
 
-  assign launch_thread[0] = launch[1] | launch[3] | launch[5] | launch[7];
-  assign launch_thread[1] = launch[2] | launch[3] | launch[6] | launch[7];
-  assign launch_thread[2] = launch[4] | launch[5] | launch[6] | launch[7];
+  assign empty_thread[0] = empty_pick[1] | empty_pick[3] | empty_pick[5] | empty_pick[7];
+  assign empty_thread[1] = empty_pick[2] | empty_pick[3] | empty_pick[6] | empty_pick[7];
+  assign empty_thread[2] = empty_pick[4] | empty_pick[5] | empty_pick[6] | empty_pick[7];
+  assign taken_thread[0] = drf_slot_take[1] | drf_slot_take[3] | drf_slot_take[5] | drf_slot_take[7];
+  assign taken_thread[1] = drf_slot_take[2] | drf_slot_take[3] | drf_slot_take[6] | drf_slot_take[7];
+  assign taken_thread[2] = drf_slot_take[4] | drf_slot_take[5] | drf_slot_take[6] | drf_slot_take[7];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -113,9 +124,9 @@ module dpf_top (
   end
 
   always @(posedge clk) begin
-    if (|launch) begin
-      pf_req_addr <= launch_address;
-      pf_req_tag <= launch_thread;
+    if (request_free) begin
+      pf_req_addr <= any_empty ? empty_address : taken_address;
+      pf_req_tag <= any_empty ? empty_thread : taken_thread;
     end
   end
 
@@ -146,14 +157,19 @@ module dpf_top (
   wire [7:0] fault = finish & {8{error}};
 
   assign dpf_slot_fill = finish;
+  assign dpf_fill_last = end_address[14:3];
 
-  // fault report
+  // Fault report. The list of the thread is cleared one cycle later from the report register,
+  // which keeps the late error check off the count registers, and the thread's read stays
+  // under way until then so that the walker does not pick it.
   always @(posedge clk) begin
     if (!rst_n)
       dpf_fault_valid <= 1'b0;
     else
       dpf_fault_valid <= |fault;
   end
+
+  wire [7:0] fault_reported = (8'd1 << dpf_fault_thread) & {8{dpf_fault_valid}};
 
   always @(posedge clk) begin
     dpf_fault_thread[0] <= finish[1] | finish[3] | finish[5] | finish[7];
@@ -168,34 +184,34 @@ module dpf_top (
     for (t = 0; t < 8; t = t + 1) begin : thread
       reg [10:0] list_address;
       reg [15:0] list_count;
+      reg        has_more;
       reg        waiting;
       reg        slot_full;
       reg [47:0] slot_control;
       reg [14:0] slot_end;
       reg [58:0] slot_low;
 
-      // A write sets a register for the next read, and an error clears the list.
+      // A write sets a register for the next read, and a fault clears the list. The launch is
+      // known late, so it makes the last choice.
+      wire        step_address = launch[t] & ~write_list_address[t];
+      wire        step_count = launch[t] & ~write_list_count[t];
+      wire [10:0] kept_address = write_list_address[t] ? cfg_wr_data[14:4] : list_address;
+      wire [15:0] kept_count = fault_reported[t] ? 16'd0 : write_list_count[t] ? cfg_wr_data[15:0] : list_count;
+      wire        kept_more = ~fault_reported[t] & (write_list_count[t] ? cfg_wr_data[15:0] != 16'd0 : has_more);
+
       always @(posedge clk) begin
         if (!rst_n) begin
           list_address <= 11'd0;
           list_count <= 16'd0;
+          has_more <= 1'b0;
           waiting <= 1'b0;
           slot_full <= 1'b0;
         end
         else begin
-          if (write_list_address[t])
-            list_address <= cfg_wr_data[14:4];
-          else if (launch[t])
-            list_address <= list_address + 11'd1;
-
-          if (fault[t])
-            list_count <= 16'd0;
-          else if (write_list_count[t])
-            list_count <= cfg_wr_data[15:0];
-          else if (launch[t])
-            list_count <= list_count - 16'd1;
-
-          waiting <= launch[t] | (waiting & ~finish[t]);
+          list_address <= step_address ? list_address + 11'd1 : kept_address;
+          list_count <= step_count ? list_count - 16'd1 : kept_count;
+          has_more <= step_count ? list_count != 16'd1 : kept_more;
+          waiting <= launch[t] | (waiting & ~fill[t] & ~fault_reported[t]);
           slot_full <= fill[t] | (slot_full & ~drf_slot_take[t]);
         end
       end
@@ -210,7 +226,7 @@ module dpf_top (
           slot_end <= end_address;
       end
 
-      assign count_nonzero[t] = |list_count;
+      assign more[t] = has_more;
       assign pending[t] = waiting;
       assign list_addresses[11*t +: 11] = list_address;
       assign list_counts[16*t +: 16] = list_count;
@@ -229,7 +245,7 @@ module dpf_top (
     if (!rst_n)
       dpf_busy <= 1'b0;
     else
-      dpf_busy <= (|count_nonzero) | (|write_list_count) | (|pending) | (|dpf_slot_valid);
+      dpf_busy <= (|more) | (|write_list_count) | (|pending) | (|dpf_slot_valid);
   end
 
 endmodule

@@ -1,9 +1,10 @@
 // Descriptor register file with its issue picker, one-cycle hazard check and read ports. The
 // picker registers next cycle's candidate thread, rotating over the threads whose slot is full
-// or being filled. Each cycle the candidate's word range is compared with every valid entry, and
-// the candidate issues into the lowest free entry when it meets no hazard, the reservation allows
-// it and the datapath was ready. That decision is also the enable of the entry's clock gate, so
-// the entry is written at the same edge and checked against the next cycle's candidate.
+// or being filled. A matrix records for every slot and entry whether their word ranges conflict,
+// so each cycle the candidate issues into the lowest free entry when its row shows no valid
+// entry, the reservation allows it and the datapath was ready. That decision also opens the
+// entry's clock gate, so the entry and its matrix column are written at the same edge and the
+// next cycle's candidate is checked against it.
 module drf_top #(
   parameter DESC_ENTRIES = 16
 ) (
@@ -19,6 +20,7 @@ module drf_top #(
   input  wire [95:0]   dpf_slot_last,
   input  wire [7:0]    dpf_slot_write,
   input  wire [7:0]    dpf_slot_fill,
+  input  wire [11:0]   dpf_fill_last,
   output wire [7:0]    drf_slot_take,
 
   output reg           dp_issue_valid,
@@ -42,6 +44,8 @@ module drf_top #(
   reg  [DESC_ENTRIES-1:0]     valid;
   wire [122*DESC_ENTRIES-1:0] entries;
   wire [7:0]                  holds_none;
+  wire [7:0]                  holds_one;
+  wire [DESC_ENTRIES-1:0]     entry_write;
 
   // port input registers
   reg       issue_ready;
@@ -85,63 +89,96 @@ module drf_top #(
       candidate <= next_candidate;
   end
 
-  // candidate slot
+  wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault);
+
+  // candidate descriptor and range
+  reg [121:0] candidate_data;
   reg [11:0]  candidate_first;
   reg [11:0]  candidate_last;
   reg         candidate_write;
-  reg [121:0] candidate_data;
 
   always @(*) begin
+    candidate_data = 122'd0;
     candidate_first = 12'd0;
     candidate_last = 12'd0;
     candidate_write = 1'b0;
-    candidate_data = 122'd0;
     for (i = 0; i < 8; i = i + 1) begin
+      candidate_data = candidate_data | ({dpf_slot_data[128*i+80 +: 48], dpf_slot_data[128*i+64 +: 15], dpf_slot_data[128*i +: 59]} & {122{candidate[i]}});
       candidate_first = candidate_first | (dpf_slot_first[12*i +: 12] & {12{candidate[i]}});
       candidate_last = candidate_last | (dpf_slot_last[12*i +: 12] & {12{candidate[i]}});
       candidate_write = candidate_write | (dpf_slot_write[i] & candidate[i]);
-      candidate_data = candidate_data | ({dpf_slot_data[128*i+80 +: 48], dpf_slot_data[128*i+64 +: 15], dpf_slot_data[128*i +: 59]} & {122{candidate[i]}});
     end
   end
 
-  wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault);
+  // range of the slot being filled, its last word straight from the prefetcher's end stage
+  reg [11:0] fill_first;
+  reg        fill_write;
 
-  // hazard check against every valid entry
-  wire [DESC_ENTRIES-1:0] conflict;
+  always @(*) begin
+    fill_first = 12'd0;
+    fill_write = 1'b0;
+    for (i = 0; i < 8; i = i + 1) begin
+      fill_first = fill_first | (dpf_slot_first[12*i +: 12] & {12{dpf_slot_fill[i]}});
+      fill_write = fill_write | (dpf_slot_write[i] & dpf_slot_fill[i]);
+    end
+  end
+
+  wire fill_meets_candidate = (fill_write | candidate_write) & (fill_first <= candidate_last) & (candidate_first <= dpf_fill_last);
+
+  // Hazard matrix, one bit per slot and entry, set when their word ranges overlap and one of
+  // them writes. A slot's row is computed as the slot fills and an entry's column as the entry
+  // is written, so the check itself only selects the candidate's row of valid entries.
+  wire [DESC_ENTRIES-1:0] fill_meets_entry;
+  wire [7:0]              slot_meets_candidate;
+  wire [7:0]              slot_hazard;
 
   genvar e;
   generate
-    for (e = 0; e < DESC_ENTRIES; e = e + 1) begin : check
+    for (e = 0; e < DESC_ENTRIES; e = e + 1) begin : compare_entry
       wire [11:0] first = entries[122*e+3 +: 12];
       wire [11:0] last = entries[122*e+62 +: 12];
       wire        writes = entries[122*e+50];
-      assign conflict[e] = valid[e] & (candidate_write | writes) & (candidate_first <= last) & (first <= candidate_last);
+      assign fill_meets_entry[e] = (fill_write | writes) & (fill_first <= last) & (first <= dpf_fill_last);
     end
   endgenerate
 
-  wire hazard = |conflict;
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : slot
+      wire [11:0] first = dpf_slot_first[12*s +: 12];
+      wire [11:0] last = dpf_slot_last[12*s +: 12];
+      reg  [DESC_ENTRIES-1:0] meets;
 
-  // reservation: an entry beyond the first only while free entries outnumber threads holding none
-  reg  [3:0] threads_holding_none;
+      assign slot_meets_candidate[s] = (dpf_slot_write[s] | candidate_write) & (first <= candidate_last) & (candidate_first <= last);
 
-  always @(*) begin
-    threads_holding_none = 4'd0;
-    for (i = 0; i < 8; i = i + 1)
-      threads_holding_none = threads_holding_none + {3'd0, holds_none[i]};
-  end
+      always @(posedge clk) begin
+        for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
+          if (dpf_slot_fill[s])
+            meets[i] <= entry_write[i] ? fill_meets_candidate : fill_meets_entry[i];
+          else if (entry_write[i])
+            meets[i] <= slot_meets_candidate[s];
+        end
+      end
 
-  wire [4:0] free_entries = ENTRY_COUNT - drf_valid_count;
-  wire       shared_allowed = free_entries > {1'b0, threads_holding_none};
-  wire       reservation_allows = (|(candidate & holds_none)) | shared_allowed;
+      assign slot_hazard[s] = |(meets & valid);
+    end
+  endgenerate
 
-  // issue decision
-  // The reservation keeps at least as many entries free as threads holding none, so a
-  // candidate that it allows always finds a free entry.
-  wire [DESC_ENTRIES-1:0] free = ~valid;
-  wire [DESC_ENTRIES-1:0] lowest_free = free & (~free + 1'b1);
-  wire                    issue = candidate_ready & ~hazard & reservation_allows & issue_ready;
-  wire [DESC_ENTRIES-1:0] entry_write = lowest_free & {DESC_ENTRIES{issue}};
+  wire hazard = |(candidate & slot_hazard);
 
+  // Reservation. A thread may take an entry beyond its first only while free entries outnumber
+  // threads holding none. We keep their difference as the spare count, which the reservation
+  // keeps at 0 or above, so a candidate that it allows always finds a free entry.
+  reg  [4:0] spare;
+  reg        shared_allowed;
+  wire       candidate_holds_none = |(candidate & holds_none);
+  wire       reservation_allows = candidate_holds_none | shared_allowed;
+
+  // issue decision, blocked in reset so that no entry is written in its first cycle
+  reg  [DESC_ENTRIES-1:0] lowest_free;
+  wire                    issue = candidate_ready & ~hazard & reservation_allows & issue_ready & rst_n;
+
+  assign entry_write = lowest_free & {DESC_ENTRIES{issue}};
   assign drf_slot_take = candidate & {8{issue}};
 
   reg [4:0] free_index;
@@ -179,7 +216,6 @@ module drf_top #(
   // ignored.
   wire                    retire_fresh = dp_issue_valid & (dp_issue_index == retire_index);
   reg  [DESC_ENTRIES-1:0] retire_select;
-  reg  [2:0]              release_owner;
 
   always @(*) begin
     for (i = 0; i < DESC_ENTRIES; i = i + 1)
@@ -189,39 +225,86 @@ module drf_top #(
   wire [DESC_ENTRIES-1:0] release_entry = retire_select & valid & {DESC_ENTRIES{retire_valid & ~retire_fresh}};
   wire                    released = |release_entry;
 
+  // owner of each entry
+  wire [8*DESC_ENTRIES-1:0] owner_select;
+  wire [DESC_ENTRIES-1:0]   owner_holds_one;
+  wire [DESC_ENTRIES-1:0]   owner_is_candidate;
+  reg  [7:0]                release_thread;
+
+  generate
+    for (e = 0; e < DESC_ENTRIES; e = e + 1) begin : owner
+      assign owner_select[8*e +: 8] = 8'd1 << entries[122*e+56 +: 3];
+      assign owner_holds_one[e] = |(owner_select[8*e +: 8] & holds_one);
+      assign owner_is_candidate[e] = |(owner_select[8*e +: 8] & candidate);
+    end
+  endgenerate
+
   always @(*) begin
-    release_owner = 3'd0;
+    release_thread = 8'd0;
     for (i = 0; i < DESC_ENTRIES; i = i + 1)
-      release_owner = release_owner | (entries[122*i+56 +: 3] & {3{release_entry[i]}});
+      release_thread = release_thread | (owner_select[8*i +: 8] & {8{release_entry[i]}});
   end
 
-  wire [7:0] release_thread = (8'd1 << release_owner) & {8{released}};
+  // Spare count: a retire adds one unless its thread drops to no entry, an issue takes one
+  // unless its thread held none or drops to none by a retire in the same cycle.
+  wire release_empties = |(release_entry & owner_holds_one);
+  wire candidate_empties = |(release_entry & owner_holds_one & owner_is_candidate);
+  wire spare_up = released & ~release_empties;
+  wire spare_down = issue & ~(candidate_holds_none | candidate_empties);
 
-  // valid bits and counters
+  // lowest free entry after this cycle, with and without the issue
+  wire [DESC_ENTRIES-1:0] free_kept = ~(valid & ~release_entry);
+  wire [DESC_ENTRIES-1:0] free_taken = free_kept & ~lowest_free;
+  wire [DESC_ENTRIES-1:0] lowest_kept = free_kept & (~free_kept + 1'b1);
+  wire [DESC_ENTRIES-1:0] lowest_taken = free_taken & (~free_taken + 1'b1);
+  wire [4:0]              count_kept = drf_valid_count - {4'd0, released};
+
   always @(posedge clk) begin
     if (!rst_n) begin
       valid <= {DESC_ENTRIES{1'b0}};
+      lowest_free <= {{(DESC_ENTRIES-1){1'b0}}, 1'b1};
       drf_valid_count <= 5'd0;
+      spare <= ENTRY_COUNT - 5'd8;
+      shared_allowed <= 1'b1;
     end
     else begin
       valid <= (valid & ~release_entry) | entry_write;
-      drf_valid_count <= drf_valid_count + {4'd0, issue} - {4'd0, released};
+      lowest_free <= issue ? lowest_taken : lowest_kept;
+      drf_valid_count <= issue ? count_kept + 5'd1 : count_kept;
+      if (spare_up & ~spare_down) begin
+        spare <= spare + 5'd1;
+        shared_allowed <= 1'b1;
+      end
+      else if (spare_down & ~spare_up) begin
+        spare <= spare - 5'd1;
+        shared_allowed <= spare > 5'd1;
+      end
     end
   end
 
   genvar t;
   generate
     for (t = 0; t < 8; t = t + 1) begin : thread
-      reg [4:0] held;
+      reg  [4:0] held;
+      reg        none_held;
+      reg        one_held;
+      wire [4:0] held_kept = held - {4'd0, release_thread[t]};
 
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
           held <= 5'd0;
-        else
-          held <= held + {4'd0, drf_slot_take[t]} - {4'd0, release_thread[t]};
+          none_held <= 1'b1;
+          one_held <= 1'b0;
+        end
+        else begin
+          held <= drf_slot_take[t] ? held_kept + 5'd1 : held_kept;
+          none_held <= ~drf_slot_take[t] & (held_kept == 5'd0);
+          one_held <= drf_slot_take[t] ? held_kept == 5'd0 : held_kept == 5'd1;
+        end
       end
 
-      assign holds_none[t] = held == 5'd0;
+      assign holds_none[t] = none_held;
+      assign holds_one[t] = one_held;
     end
   endgenerate
 
