@@ -58,10 +58,18 @@ module cfg_top #(
   wire [31:0] in_head = in_words[32*in_read_ptr[1:0] +: 32];
   wire [1:0]  head_op = in_head[31:30];
 
-  always @(posedge clk) begin
-    if (fab_in_valid)
-      in_words[32*in_write_ptr[1:0] +: 32] <= fab_in_data;
-  end
+  // One write enable per slot. Yosys writes a variable part-select write as a
+  // select at a negative offset, which Verilator wraps, so the flattened design
+  // that the mutant runs simulate would fill only slot 0.
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : in_slot
+      always @(posedge clk) begin
+        if (fab_in_valid & (in_write_ptr[1:0] == slot))
+          in_words[32*slot +: 32] <= fab_in_data;
+      end
+    end
+  endgenerate
 
   // decoder take
   wire read_idle = ~read_lookup & ~reply_header & ~reply_data;
