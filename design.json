@@ -44,7 +44,7 @@
   "model": "model/ifu_ref.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
