@@ -117,6 +117,7 @@ module sandgrouse_ifu #(
   wire [95:0]   dpf_slot_last;
   wire [7:0]    dpf_slot_write;
   wire [7:0]    dpf_slot_fill;
+  wire [11:0]   dpf_fill_last;
   wire [7:0]    drf_slot_take;
   wire [4:0]    drf_valid_count;
 
@@ -253,6 +254,7 @@ module sandgrouse_ifu #(
     .dpf_slot_last    (dpf_slot_last),
     .dpf_slot_write   (dpf_slot_write),
     .dpf_slot_fill    (dpf_slot_fill),
+    .dpf_fill_last    (dpf_fill_last),
     .drf_slot_take    (drf_slot_take),
     .dpf_busy         (dpf_busy)
   );
@@ -271,6 +273,7 @@ module sandgrouse_ifu #(
     .dpf_slot_last   (dpf_slot_last),
     .dpf_slot_write  (dpf_slot_write),
     .dpf_slot_fill   (dpf_slot_fill),
+    .dpf_fill_last   (dpf_fill_last),
     .drf_slot_take   (drf_slot_take),
     .dp_issue_valid  (dp_issue_valid),
     .dp_issue_ready  (dp_issue_ready),
