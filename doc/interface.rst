@@ -237,7 +237,7 @@ Descriptors (east edge, lower part)
      - 128
      - Content of the entry, two cycles after its index.
 
-Index ports are 5 bits wide for every setting of ``DESC_ENTRIES`` (12 to 20, 16 as built).
+Index ports are 5 bits wide for every setting of ``DESC_ENTRIES`` (12 to 20, 20 as built).
 
 Reset
 =====
@@ -458,8 +458,8 @@ words. A descriptor is a hazard when its word range overlaps the word range of a
 thread, and at least one of the two has the write bit set. Two reads never conflict.
 
 A thread that holds no entry can always take one. A thread that holds one or more can take another only
-while the free entries outnumber the threads that hold none. With 16 entries and none held, 8 entries
-are kept back, one for each thread, and 8 are shared.
+while the free entries outnumber the threads that hold none. With 20 entries and none held, 8 entries
+are kept back, one for each thread, and 12 are shared.
 
 A descriptor issues in cycle t when it is the picker's choice, it is not a hazard, an entry is free for
 its thread, and ``dp_issue_ready`` was high in cycle t-1. The entry written in cycle t is checked against
@@ -576,8 +576,8 @@ Thread registers stand at 0x010 + 4 x thread + offset.
    * - 0x000
      - ``ID``
      - R
-     - 0x5A16_1001
-     - [31:16] 0x5A16, [15:8] ``DESC_ENTRIES``, [7:0] 1. The reset value is given for 16 entries.
+     - 0x5A16_1401
+     - [31:16] 0x5A16, [15:8] ``DESC_ENTRIES``, [7:0] 1. The reset value is given for 20 entries.
    * - 0x001
      - ``CONTROL``
      - W

@@ -7,7 +7,7 @@ expected results are generated from it by make_cases.py.
 """
 
 THREADS = 8
-DESC_ENTRIES = 16
+DESC_ENTRIES = 20
 WORDS = 4096
 BANKS = 16
 INGRESS_DEPTH = 4

@@ -779,7 +779,7 @@ def blocking():
     script.add(NOT_ISSUED, a=blocked_ids[1])
     script.add(ISSUE_READY, sub=READY_LOW)
     script.add(WAIT, a=4)
-    for index in (16, 17, 31, 15, 14):
+    for index in (ref.DESC_ENTRIES, ref.DESC_ENTRIES + 1, 31, ref.DESC_ENTRIES - 1, ref.DESC_ENTRIES - 2):
         script.add(RETIRE, sub=RETIRE_INDEX, a=index)
         script.add(WAIT, a=2)
     script.add(ISSUE_READY, sub=READY_HIGH)
@@ -824,7 +824,7 @@ def blocking():
         script.add(HELD, sub=t, a=1)
         script.add(NOT_ISSUED, a=single_ids[t][1])
     script.add(HELD, sub=0, a=alone)
-    script.registers.valid_entries = 16
+    script.registers.valid_entries = ref.DESC_ENTRIES
     script.read(ref.REG_STATUS, mask=0x001F0000)
     script.config_wait()
     # the entry freed goes to one of the two threads that still wait

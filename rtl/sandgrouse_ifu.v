@@ -1,6 +1,6 @@
 // Sandgrouse-IFU top: units, reset distribution and unit clock gates
 module sandgrouse_ifu #(
-  parameter DESC_ENTRIES = 16
+  parameter DESC_ENTRIES = 20
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -2,7 +2,7 @@
 package ifu_tb_pkg;
 
   localparam int THREADS = 8;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 20;
   localparam int WORDS = 4096;
   localparam int RECORDS = 4096;
   localparam int SCRIPT_LENGTH = 16384;
