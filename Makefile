@@ -56,6 +56,9 @@ PLACE_HASH := $(call stage_hash,$(GPL_HASH),$(PLACE_FILES),$(PLACE_VARS))
 $(foreach stage,synth.v floorplan.odb gpl.odb place.odb,\
   $(if $(wildcard $(BUILD_DIR)/$(stage)),,$(shell rm -f $(STAMPS)/$(basename $(stage))-*)))
 
+# log lines that stop the flow: the timer's warnings about constraints that match nothing
+LOG_ERRORS := \[WARNING STA-0[0-9]+\] .*(not found|no valid objects)
+
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 # $(call run_stage,name,command)
@@ -66,6 +69,7 @@ define run_stage
 	@start=$$(date +%s); $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/$(1).log; echo "$(1) failed"; exit 1; }; \
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s"
+	@! grep -E '$(LOG_ERRORS)' $(BUILD_DIR)/logs/$(1).log || { echo "$(1): a constraint matches nothing"; exit 1; }
 	@touch $@
 endef
 
@@ -87,11 +91,11 @@ $(STAMPS)/synth-$(SYNTH_HASH):
 
 $(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
-	@grep -E "^(floorplan|pins|scan):" $(BUILD_DIR)/logs/floorplan.log
+	@grep -E "^(floorplan|pins|scan|supply):" $(BUILD_DIR)/logs/floorplan.log
 
 $(STAMPS)/gpl-$(GPL_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	$(call run_stage,gpl,$(OPENROAD) flow/gpl.tcl)
-	@grep -E "^(scan|timing):" $(BUILD_DIR)/logs/gpl.log
+	@grep -E "^(scan|timing|supply|constraints):" $(BUILD_DIR)/logs/gpl.log
 
 $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/gpl-$(GPL_HASH)
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)

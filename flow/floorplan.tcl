@@ -57,6 +57,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 source flow/pdn.tcl
+check_supplies
 
 report_design_area
 save_stage floorplan

@@ -13,9 +13,15 @@ source flow/scan_stitch.tcl
 
 # legal positions, so that the floorplan check and the early sign-off see real rows and halos
 detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
 
+# report at the signed-off 880 MHz constraints, where scan_en is held low
+check_constraints gpl
 estimate_parasitics -placement
-puts [format "timing: gpl at %d ps: WNS %.1f ps, TNS %.1f ps" $::env(REPAIR_PERIOD_PS) \
+puts [format "timing: gpl at 1136 ps: WNS %.1f ps, TNS %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(BUILD_DIR)/reports/gpl_setup.rpt
+set report $::env(BUILD_DIR)/reports/gpl_setup.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report
 save_stage gpl

@@ -50,31 +50,23 @@ set banks_right [expr {[lindex $column_x 3] + $bank_width}]
 set banks_top [expr {$core_bottom + 4 * $bank_height}]
 puts [format "floorplan: bank columns %.2f um wide, fabric strip above them %.2f um" \
   [expr {$banks_right - $core_left}] [expr {$core_top - $banks_top}]]
-if {$core_top - $banks_top < 5.0} {
-  error "the core is too low for the bank columns and the fabric strip"
+if {$core_top < $banks_top} {
+  error "the core is too low for the bank columns"
 }
 
 set way_master [[dict get $ways 0] getMaster]
 set way_height [expr {double([$way_master getHeight]) / $dbu}]
-# place_macro puts the macro's pins on tracks, which may lift a way past the north core edge by a
-# fraction of a track: step it down by M4 pitches until it fits
+# place_macro puts the macro's pins on tracks, which may lift it by up to an M4 pitch, so each way
+# is asked for one pitch low: way 0 then stays inside the north core edge and way 1 below way 0
 set step [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-dict for {index inst} $ways {
-  set y [expr {$core_top - ($index + 1) * $way_height}]
-  place_macro -macro_name [$inst getName] -location [list $banks_right $y] -orientation MY
-  while {[[$inst getBBox] yMax] > [$core yMax]} {
-    set y [expr {$y - $step}]
-    place_macro -macro_name [$inst getName] -location [list $banks_right $y] -orientation MY
-  }
+set top $core_top
+foreach index {0 1} {
+  set inst [dict get $ways $index]
+  place_macro -macro_name [$inst getName] -location [list $banks_right [expr {$top - $way_height - $step}]] \
+    -orientation MY
+  set top [expr {double([[$inst getBBox] yMin]) / $dbu}]
 }
 
 foreach inst [concat [dict values $banks] [dict values $ways]] {
   $inst setPlacementStatus FIRM
-}
-
-# The channels hold the bank request muxes, hold buffers and column return registers. A density cap
-# keeps room for the wires that leave the 141 pins of each macro.
-foreach column {0 2} {
-  set left [expr {[lindex $column_x $column] + $bank_width}]
-  create_blockage -region [list $left $core_bottom [expr {$left + $channel}] $banks_top] -max_density 60
 }

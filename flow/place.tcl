@@ -15,6 +15,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
 check_placement -verbose
+global_connect
+check_supplies
 
 source flow/report.tcl
 estimate_parasitics -placement

@@ -40,3 +40,38 @@ proc set_parasitics {} {
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
 }
+
+# Every supply pin must be on its net and every supply shape joined to the grid.
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "supply: [llength $open] unconnected supply pins, for example [lindex $open 0]"
+  }
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      error "supply: $net has shapes that do not reach the grid"
+    }
+  }
+  puts "supply: every supply pin is connected"
+}
+
+# The signed-off functional constraints must leave no endpoint unconstrained, and must name
+# nothing that the design lacks (read_sdc then warns, which the CI log check catches).
+proc check_constraints {stage} {
+  set ::period_ps 1136
+  read_sdc $::env(FUNC_SDC)
+  set report $::env(BUILD_DIR)/reports/${stage}_check_setup.rpt
+  check_setup -verbose > $report
+  if {[file size $report] > 0} {
+    error "constraints: check_setup reports problems, see $report"
+  }
+  puts "constraints: check_setup is clean"
+}

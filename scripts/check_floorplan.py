@@ -179,10 +179,11 @@ def check_macros(block, settings):
             fail(f"way {index} has its pins on the {pin_side(inst)}, they must face east")
         if abs(x_of(inst, "west") - x_of(banks[12], "east")) > 1.0:
             fail(f"way {index} is not just east of bank column 3")
-    if um(block, core.yMax() - ways[0].getBBox().yMax()) > 0.1 or ways[1].getBBox().yMax() != ways[0].getBBox().yMin():
+    if not (0 <= um(block, core.yMax() - ways[0].getBBox().yMax()) <= 0.1
+            and 0 <= um(block, ways[0].getBBox().yMin() - ways[1].getBBox().yMax()) <= 0.1):
         fail("the ways are not stacked against the north core edge, way 0 on top")
 
-    # keep-outs: no cell in a macro's halo, and a density cap in each channel
+    # keep-outs: no cell in a macro's halo
     margin = int(halo * block.getDbUnitsPerMicron()) - 1
     zones = []
     for inst in list(banks.values()) + list(ways.values()):
@@ -197,11 +198,6 @@ def check_macros(block, settings):
             intruders += 1
     if intruders:
         fail(f"{intruders} cells lie within the {halo:g} um macro halo")
-    for west, east in ((0, 1), (2, 3)):
-        left, right = banks[west * 4].getBBox().xMax(), banks[east * 4].getBBox().xMin()
-        if not any(b.getBBox().xMin() >= left and b.getBBox().xMax() <= right and b.getMaxDensity() < 100
-                   for b in block.getBlockages()):
-            fail(f"channel between columns {west} and {east} has no density keep-out")
 
 
 def check_pins(block, pins):

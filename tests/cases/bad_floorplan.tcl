@@ -6,7 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # bank 1 turned so that its pins face the west edge instead of channel A
 set bank [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {bank\\?\[1\\?\]}] 0]
-[$block findInst $bank] setOrient R0
+set bank [$block findInst $bank]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
+$bank setPlacementStatus FIRM
 
 # a decode pin moved to the north edge
 set die [$block getDieArea]
