@@ -35,6 +35,10 @@ proc set_parasitics {} {
   source $::env(SET_RC_TCL)
   # the clock wires run on M5, not at the platform's average of all layers
   set_wire_rc -clock -layer M5
+  # The platform gives the M8 and M9 straps no resistance, which stops the grid's drop analysis.
+  # These are the extraction rules' figures.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc save_stage {name} {
