@@ -13,8 +13,9 @@ const
   -- finds a request that loses 5.
   MAX_WAIT : 5;
 
-  -- 0 is the planned design. The others are the variants that make model-broken
-  -- must see fail (see the model check document for the list).
+  -- 0 is the planned design. The others switch in one fault each, and make
+  -- model-variants must see every one fail. Model checks of descriptor issue
+  -- and memory order lists them.
   VARIANT : 0;
 
   LOAD0 : 0;

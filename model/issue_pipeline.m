@@ -4,8 +4,9 @@ const
   THREADS : 2;
   ENTRIES : 3;
 
-  -- 0 is the planned design. The others are the variants that make model-broken
-  -- must see fail (see the model check document for the list).
+  -- 0 is the planned design. The others switch in one fault each, and make
+  -- model-variants must see every one fail. Model checks of descriptor issue
+  -- and memory order lists them.
   VARIANT : 0;
 
 type
