@@ -19,6 +19,7 @@ RESET = 0x02
 MARK = 0x03
 QUIET = 0x04
 PHASE = 0x05
+ENTRIES = 0x06
 MEM = 0x10
 MEM_BEGIN = 0x11
 MEM_WAIT = 0x12
@@ -71,6 +72,15 @@ CODE_BASE = 0x0000
 LIST_BASE = 0x1000
 DATA_BASE = 0x2000
 
+# register file entries the scripts are written for, DESC_ENTRIES as built unless --entries says otherwise
+entry_count = ref.DESC_ENTRIES
+
+# sustained rates of the specification in parts per ten thousand, with the measurement's margin
+FETCH_LEAST = 9950
+DESC_LEAST = 4950
+LOAD_LEAST = 19900
+STORE_LEAST = 9950
+
 
 def record(op, sub=0, a=0, b=0, c=0, d=0, e=0, f=0):
     value = (op & 0xFF) << 312
@@ -91,12 +101,14 @@ class Script:
         self.name = name
         self.records = []
         self.random = random.Random(seed)
-        self.registers = ref.Registers()
+        self.entries = entry_count
+        self.registers = ref.Registers(self.entries)
         self.image = {}          # word address: value, as stored through dp_st
-        self.register_file = ref.RegisterFile()
+        self.register_file = ref.RegisterFile(self.entries)
         self.descriptors = []    # record id: Descriptor
         self.tag = 0
         self.phase_number = 0
+        self.add(ENTRIES, a=self.entries)
 
     def add(self, *fields, **named):
         self.records.append(record(*fields, **named))
@@ -332,7 +344,7 @@ def workload():
     script.add(WAIT, a=200)
     script.add(MARK, sub=MARK_WORKLOAD_START)
     script.add(WAIT, a=2400)
-    script.add(MARK, sub=MARK_WORKLOAD_END)
+    script.add(MARK, sub=MARK_WORKLOAD_END, b=FETCH_LEAST, c=DESC_LEAST, d=LOAD_LEAST, e=STORE_LEAST)
     script.add(LIST_STOP, sub=0xFF)
     script.add(MEM_WAIT, a=2000)
     script.add(WAIT_ALL_ISSUED, b=3000)
@@ -598,6 +610,7 @@ def descriptor_setup(name, seed):
     def place(thread, descriptors):
         first = address[0]
         address[0] += 0x100
+        assert first + 16 * len(descriptors) <= 0x8000 and len(descriptors) <= 16
         return first, script.store_list(first, descriptors)
 
     return script, place
@@ -753,7 +766,130 @@ def hazard():
     script.add(WAIT_ISSUED, a=identity, b=200)
     script.add(WAIT_RETIRED, b=100)
     script.config_wait()
+
+    # a halt takes the other threads out of fault, so their lists are read again
+    for thread in range(ref.THREADS):
+        if script.registers.state[thread] == ref.STATE_FAULT:
+            script.halt(thread)
+    script.config_wait()
+    end_address_sweep(script, place)
+    fault_while_waiting(script, place)
     return script
+
+
+def operand_fits(base, length, stride, kind):
+    return base + (length - 1) * stride + ref.ELEMENT_BYTES[kind] - 1 <= 0x7FFF
+
+
+def end_address_sweep(script, place):
+    """Every partial product of the end address multiplier alone, random operands, and ends on both sides of 32 KB.
+
+    Each of 32 lists holds legal descriptors, whose entries the read port shows with their end, then a range
+    error that stops the list, then a descriptor that must not issue.
+    """
+    rng = script.random
+    legal = []
+    beyond = []
+    for length_bit in range(16):
+        for stride_bit in range(16):
+            kind = rng.randrange(4)
+            length = 1 << length_bit
+            stride = 1 << stride_bit
+            if operand_fits(0, length, stride, kind):
+                room = 0x7FFF - ((length - 1) * stride + ref.ELEMENT_BYTES[kind] - 1)
+                legal.append((rng.randrange(room + 1), length, stride, kind))
+            else:
+                beyond.append((rng.randrange(0x8000), length, stride, kind))
+    while len(legal) < 256:
+        kind = rng.randrange(4)
+        stride = rng.getrandbits(rng.randrange(17))
+        length = max(1, rng.getrandbits(rng.randrange(17)))
+        base = rng.randrange(0x8000)
+        if operand_fits(base, length, stride, kind):
+            legal.append((base, length, stride, kind))
+            # the same operands with the end moved to exactly 0x7FFF and one byte past it
+            last = base + (length - 1) * stride + ref.ELEMENT_BYTES[kind] - 1
+            if length > 1 and rng.random() < 0.25:
+                legal.append((base + 0x7FFF - last, length, stride, kind))
+                beyond.append((base + 0x8000 - last, length, stride, kind))
+    rng.shuffle(legal)
+    rng.shuffle(beyond)
+
+    lists = []
+    words = {}
+    for position in range(32):
+        thread = position % ref.THREADS
+        group = legal[8 * position:8 * position + 8]
+        chosen = [script.descriptor(thread, *operands) for operands in group[:7]]
+        chosen.append(script.descriptor(thread, *beyond[position]))
+        chosen.append(script.descriptor(thread, *group[7]))
+        assert [descriptor.error for descriptor in chosen] == [ref.ERROR_NONE] * 7 + [ref.ERROR_RANGE, ref.ERROR_NONE]
+        where = place(thread, chosen)[0]
+        words.update(script.store_list(where, chosen))
+        lists.append((thread, where, chosen))
+    script.phase()
+    script.store_image(words)
+    script.add(ISSUE_READY, sub=READY_HIGH)
+    script.add(RETIRE_MODE, sub=RETIRE_AUTO, a=1, b=4)
+    for round_number in range(4):
+        for thread, where, chosen in lists[8 * round_number:8 * round_number + 8]:
+            script.place_list(thread, where, chosen)
+        script.add(WAIT, a=100)
+        for thread in range(ref.THREADS):
+            script.read(ref.thread_register(thread, ref.THREAD_STATE), mask=0x33, poll=40)
+            script.read(ref.thread_register(thread, ref.DLIST_COUNT))
+        script.config_wait()
+        script.add(WAIT_ALL_ISSUED, b=300)
+        for thread in range(ref.THREADS):
+            script.halt(thread)
+        script.config_wait()
+    script.add(WAIT_RETIRED, b=200)
+
+
+def fault_while_waiting(script, place):
+    """A descriptor error of a waiting thread: it stays in fault when its channel rises, and fetches nothing."""
+    script.phase()
+    chosen = {}
+    words = {}
+    for thread in range(ref.THREADS):
+        first = script.descriptor(thread, 0x6000 + 0x40 * thread, 2, 8, ref.TYPE_WORD)
+        chosen[thread] = [first]
+        if thread != 7:
+            chosen[thread].append(script.descriptor(thread, 0x7F00, 65, 4, ref.TYPE_FP32))
+        where = place(thread, chosen[thread])[0]
+        words.update(script.store_list(where, chosen[thread]))
+        chosen[thread] = (where, chosen[thread])
+    script.store_image(words)
+    script.add(DEC_READY, sub=READY_HIGH)
+    for thread in range(ref.THREADS):
+        script.set_start(thread, CODE_BASE + 0x10 * thread)
+        script.go(thread)
+    for thread in range(ref.THREADS):
+        script.add(WAIT_BUNDLES, sub=thread, a=4, b=400)
+    for thread in range(ref.THREADS):
+        script.redirect(thread, ref.OP_WAIT, CODE_BASE + 0x08 * thread, channel=8 + thread)
+    script.add(WAIT, a=20)
+    for thread in range(ref.THREADS):
+        script.place_list(thread, *chosen[thread])
+    for thread in range(ref.THREADS):
+        script.read(ref.thread_register(thread, ref.THREAD_STATE), mask=0x33 if thread != 7 else 0xFFFFFFFF, poll=40)
+    script.config_wait()
+    for thread in range(7):
+        script.add(FAULTED, sub=thread)
+    script.add(WAIT, a=50)
+    script.channels(0xFF << 8)
+    script.add(WAIT_BUNDLES, sub=7, a=8, b=400)
+    script.add(WAIT, a=60)
+    script.read(ref.REG_STATUS, mask=0x0000FFFF)
+    for thread in range(ref.THREADS):
+        script.read(ref.thread_register(thread, ref.THREAD_STATE), mask=0x33)
+    script.config_wait()
+    for thread in range(ref.THREADS):
+        script.halt(thread)
+    script.channels(0)
+    script.add(WAIT_ALL_ISSUED, b=300)
+    script.add(WAIT_RETIRED, b=200)
+    script.config_wait()
 
 
 def blocking():
@@ -779,7 +915,7 @@ def blocking():
     script.add(NOT_ISSUED, a=blocked_ids[1])
     script.add(ISSUE_READY, sub=READY_LOW)
     script.add(WAIT, a=4)
-    for index in (ref.DESC_ENTRIES, ref.DESC_ENTRIES + 1, 31, ref.DESC_ENTRIES - 1, ref.DESC_ENTRIES - 2):
+    for index in (script.entries, script.entries + 1, 31, script.entries - 1, script.entries - 2):
         script.add(RETIRE, sub=RETIRE_INDEX, a=index)
         script.add(WAIT, a=2)
     script.add(ISSUE_READY, sub=READY_HIGH)
@@ -801,7 +937,7 @@ def blocking():
     for t in singles:
         words.update(script.store_list(where_single[t], singles[t]))
     script.store_image(words)
-    model = ref.RegisterFile()
+    model = ref.RegisterFile(script.entries)
     alone = 0
     for descriptor in many:
         if not model.can_issue(descriptor):
@@ -824,7 +960,7 @@ def blocking():
         script.add(HELD, sub=t, a=1)
         script.add(NOT_ISSUED, a=single_ids[t][1])
     script.add(HELD, sub=0, a=alone)
-    script.registers.valid_entries = ref.DESC_ENTRIES
+    script.registers.valid_entries = script.entries
     script.read(ref.REG_STATUS, mask=0x001F0000)
     script.config_wait()
     # the entry freed goes to one of the two threads that still wait
@@ -1131,7 +1267,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3])
+    parser.add_argument("--entries", type=int, default=ref.DESC_ENTRIES, choices=range(12, 21),
+                        help="register file entries of the design, DESC_ENTRIES")
     arguments = parser.parse_args()
+    global entry_count
+    entry_count = arguments.entries
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     scripts = [(name, build()) for name, build in CASES.items()]

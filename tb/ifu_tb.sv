@@ -194,6 +194,9 @@ module ifu_tb;
     period_ns = 1.136;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
+    entries = 20;
+    if ($value$plusargs("entries=%d", entries)) begin
+    end
     forever #(period_ns / 2.0) clk = !clk;
   end
 
@@ -281,7 +284,16 @@ module ifu_tb;
     repeat (count) @(tick);
   endtask
 
-  task automatic mark(int which);
+  // rates in parts per ten thousand, against the specification's sustained figures
+  function automatic void check_rate(string name, longint count, longint length, logic [31:0] least);
+    if (least != 0 && count * 10000 < longint'(least) * length) begin
+      fail($sformatf("%s is %0d in %0d cycles, below the sustained %0d.%04d per cycle", name, count, length,
+                     least / 10000, least % 10000));
+    end
+  endfunction
+
+  task automatic mark(int which, logic [31:0] fetch_least, logic [31:0] desc_least, logic [31:0] load_least,
+                      logic [31:0] store_least);
     longint length;
     case (which)
       0: begin
@@ -300,6 +312,10 @@ module ifu_tb;
         $display("FIGURE desc_rate %0.4f", real'(u_issue.issued_total - window_issues) / real'(length));
         $display("FIGURE load_rate %0.4f", real'(u_memory.loads_taken - window_loads) / real'(length));
         $display("FIGURE store_rate %0.4f", real'(u_memory.stores_taken - window_stores) / real'(length));
+        check_rate("fetch_rate", u_fetch.useful_bundles - window_bundles, length, fetch_least);
+        check_rate("desc_rate", u_issue.issued_total - window_issues, length, desc_least);
+        check_rate("load_rate", u_memory.loads_taken - window_loads, length, load_least);
+        check_rate("store_rate", u_memory.stores_taken - window_stores, length, store_least);
       end
       2: $display("FIGURE idle_start_ns %0.3f", $realtime);
       default: $display("FIGURE idle_end_ns %0.3f", $realtime);
@@ -332,7 +348,12 @@ module ifu_tb;
         while (reset_request > 0 || !rst_n) @(tick);
         while (cycle < reset_high + 1) @(tick);
       end
-      OP_MARK: mark(sub);
+      OP_MARK: mark(sub, b, c, d, e[31:0]);
+      OP_ENTRIES: begin
+        if (a != entries) begin
+          fail($sformatf("%s was written for %0d register file entries, the bench is set for %0d", file, a, entries));
+        end
+      end
 
       OP_MEM: u_memory.add(sub, a, b[11:0], e, c[0], d, f);
       OP_MEM_BEGIN, OP_MEM_WAIT: begin
@@ -530,6 +551,9 @@ module ifu_tb;
       finish();
     end
     note($sformatf("running %s", file));
+    if (script[0][319:312] != OP_ENTRIES) begin
+      fail($sformatf("%s does not begin with the entry count it was written for", file));
+    end
 
     while (cycle < reset_high + 6) @(tick);
     for (int position = 0; position < SCRIPT_LENGTH && script[position][319:312] != OP_END; position++) begin

@@ -29,11 +29,11 @@ module ifu_tb_issue (
   int expected6 [$];
   int expected7 [$];
 
-  bit           entry_valid [ENTRIES];
-  int           entry_record [ENTRIES];
-  longint       entry_retired [ENTRIES];
-  logic [127:0] content [ENTRIES];
-  bit           content_known [ENTRIES];
+  bit           entry_valid [INDEXES];
+  int           entry_record [INDEXES];
+  longint       entry_retired [INDEXES];
+  logic [127:0] content [INDEXES];
+  bit           content_known [INDEXES];
 
   int     ready_mode;
   int     ready_percent;
@@ -67,7 +67,7 @@ module ifu_tb_issue (
 
   initial begin
     clear_lists();
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < INDEXES; entry++) begin
       entry_valid[entry] = 0;
       entry_record[entry] = -1;
       entry_retired[entry] = NEVER;
@@ -202,7 +202,7 @@ module ifu_tb_issue (
                        record_entry[record][50]));
       end
     end
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < entries; entry++) begin
       if (entry_valid[entry]) begin
         note($sformatf("entry %0d holds descriptor %0d of thread %0d, retire sampled %0d", entry, entry_record[entry],
                        record_thread[entry_record[entry]], entry_retired[entry]));
@@ -213,7 +213,7 @@ module ifu_tb_issue (
   function automatic int valid_count();
     int count;
     count = 0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < entries; entry++) begin
       if (entry_valid[entry]) count++;
     end
     return count;
@@ -222,14 +222,14 @@ module ifu_tb_issue (
   function automatic int held_by(int thread);
     int count;
     count = 0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < entries; entry++) begin
       if (entry_valid[entry] && record_thread[entry_record[entry]] == thread) count++;
     end
     return count;
   endfunction
 
   function automatic int entry_of(int record);
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < entries; entry++) begin
       if (entry_valid[entry] && entry_record[entry] == record) return entry;
     end
     return -1;
@@ -246,7 +246,7 @@ module ifu_tb_issue (
   endfunction
 
   function automatic void reset_applied();
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < entries; entry++) begin
       entry_valid[entry] = 0;
       entry_retired[entry] = NEVER;
       content_known[entry] = 0;
@@ -278,12 +278,12 @@ module ifu_tb_issue (
     if (!ready_history[2]) begin
       fail($sformatf("issue presented although dp_issue_ready was low two cycles before"));
     end
-    if (entry >= ENTRIES) begin
+    if (entry >= entries) begin
       fail($sformatf("issue into entry %0d, beyond the register file", entry));
       return;
     end
     lowest = -1;
-    for (int other = ENTRIES - 1; other >= 0; other--) begin
+    for (int other = entries - 1; other >= 0; other--) begin
       if (!entry_valid[other]) lowest = other;
     end
     if (entry_valid[entry]) begin
@@ -298,7 +298,7 @@ module ifu_tb_issue (
     record = expected_pop(thread);
 
     // hazard and reservation as the decision of the cycle before saw the entries
-    for (int other = 0; other < ENTRIES; other++) begin
+    for (int other = 0; other < entries; other++) begin
       if (entry_valid[other] && ranges_conflict(record_entry[record], record_entry[entry_record[other]])) begin
         fail($sformatf("descriptor %0d of thread %0d issued over a hazard with descriptor %0d in entry %0d",
                        record, thread, entry_record[other], other));
@@ -307,7 +307,7 @@ module ifu_tb_issue (
     if (held_by(thread) > 0) begin
       int free;
       int holding_none;
-      free = ENTRIES - valid_count();
+      free = entries - valid_count();
       holding_none = 0;
       for (int other = 0; other < THREADS; other++) begin
         if (held_by(other) == 0) holding_none++;
@@ -352,7 +352,7 @@ module ifu_tb_issue (
 
   // a retire sampled in cycle s frees its entry for decisions from cycle s+2
   function automatic void free_retired(longint at);
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < entries; entry++) begin
       if (entry_valid[entry] && entry_retired[entry] <= at - 3) begin
         entry_valid[entry] = 0;
         entry_retired[entry] = NEVER;
@@ -366,7 +366,7 @@ module ifu_tb_issue (
     if (direct_retires.size() > 0) begin
       entry = direct_retires.pop_front();
     end else if (live && retire_everything) begin
-      for (int other = ENTRIES - 1; other >= 0; other--) begin
+      for (int other = entries - 1; other >= 0; other--) begin
         if (entry_valid[other] && entry_retired[other] == NEVER) entry = other;
       end
       if (entry < 0) retire_everything = 0;
@@ -390,7 +390,7 @@ module ifu_tb_issue (
     if (entry >= 0) begin
       dp_retire_valid = 1;
       dp_retire_index = 5'(entry);
-      if (live && entry < ENTRIES && entry_valid[entry] && entry_retired[entry] == NEVER) begin
+      if (live && entry < entries && entry_valid[entry] && entry_retired[entry] == NEVER) begin
         entry_retired[entry] = at;
       end
     end else begin
@@ -427,7 +427,7 @@ module ifu_tb_issue (
     dp_issue_ready = ready;
 
     read_index[0] = random_below(24);
-    read_index[1] = random_below(2) == 0 ? random_below(ENTRIES) : random_below(32);
+    read_index[1] = random_below(2) == 0 ? random_below(entries) : random_below(32);
     if (live) begin
       check_reads();
       if (dp_issue_valid) begin
@@ -449,7 +449,7 @@ module ifu_tb_issue (
     for (int port = 0; port < 2; port++) begin
       int index;
       index = read_previous[port];
-      if (index >= ENTRIES) begin
+      if (index >= entries) begin
         read_expected[port] = 0;
         read_checked[port] = live;
       end else begin

@@ -2,7 +2,7 @@
 package ifu_tb_pkg;
 
   localparam int THREADS = 8;
-  localparam int ENTRIES = 20;
+  localparam int INDEXES = 32;
   localparam int WORDS = 4096;
   localparam int RECORDS = 4096;
   localparam int SCRIPT_LENGTH = 16384;
@@ -17,6 +17,7 @@ package ifu_tb_pkg;
   localparam logic [7:0] OP_MARK = 8'h03;
   localparam logic [7:0] OP_QUIET = 8'h04;
   localparam logic [7:0] OP_PHASE = 8'h05;
+  localparam logic [7:0] OP_ENTRIES = 8'h06;
   localparam logic [7:0] OP_MEM = 8'h10;
   localparam logic [7:0] OP_MEM_BEGIN = 8'h11;
   localparam logic [7:0] OP_MEM_WAIT = 8'h12;
@@ -77,6 +78,9 @@ package ifu_tb_pkg;
   // cycle t is the period that ends with rising edge t
   longint cycle;
   int errors;
+
+  // register file entries of the design under test, DESC_ENTRIES as built unless +entries says otherwise
+  int entries;
 
   // latest reset: first cycle rst_n is sampled low, first cycle sampled high again
   bit reset_known;
