@@ -892,6 +892,70 @@ def fault_while_waiting(script, place):
     script.config_wait()
 
 
+def every_entry(script, place):
+    """A held write in every entry, which the next descriptor of every thread must wait for.
+
+    For each entry e the register file is filled one issue at a time, so entry k goes to thread
+    (k + e // 2) % 8 and every thread passes through every entry. Entry N-1 (entry 0 when e is N-1)
+    holds a write H, and the next descriptors of all threads, reads that overlap H and a second
+    write W, wait in their slots. Entry e is then retired and W, from the thread that held it, issues
+    into it while seven slots are full, and the eighth slot fills behind W. Once every other entry
+    is retired, only W holds the reads back.
+    """
+    entries = script.entries
+    held_first = lambda t: script.descriptor(t, 0x7000, 8, 8, ref.TYPE_WORD, writes=True)
+    later = lambda t: script.descriptor(t, 0x7100, 8, 8, ref.TYPE_WORD, writes=True)
+    reader = lambda t: script.descriptor(t, 0x7000, 40, 8, ref.TYPE_WORD)
+    filler = lambda t: script.descriptor(t, 0x6000 + 0x10 * t, 1, 8, ref.TYPE_WORD)
+    lists = {}
+    words = {}
+    for thread in range(ref.THREADS):
+        for name, chosen in (("filler", [filler(thread)]), ("held", [held_first(thread)]),
+                             ("reader", [reader(thread)]), ("later", [later(thread), reader(thread)])):
+            where = place(thread, chosen)[0]
+            words.update(script.store_list(where, chosen))
+            lists[name, thread] = (where, chosen)
+    script.phase()
+    script.store_image(words)
+    script.add(ISSUE_READY, sub=READY_HIGH)
+    script.add(RETIRE_MODE, sub=RETIRE_HOLD)
+    for entry in range(entries):
+        shift = entry // 2
+        held_position = entries - 1 if entry < entries - 1 else 0
+        model = ref.RegisterFile(entries)
+        owner = {}
+        for position in range(entries):
+            thread = (position + shift) % ref.THREADS
+            name = "held" if position == held_position else "filler"
+            where, chosen = lists[name, thread]
+            assert model.can_issue(chosen[0]) and model.issue(chosen[0]) == position
+            owner[position] = thread
+            identity = script.place_list(thread, where, chosen)[0]
+            script.add(WAIT_ISSUED, a=identity, b=200)
+        writer = owner[entry]
+        readers = []
+        for thread in range(ref.THREADS):
+            if thread != writer:
+                readers += script.place_list(thread, *lists["reader", thread])
+        identities = script.place_list(writer, *lists["later", writer])
+        script.add(WAIT, a=30)
+        for identity in readers:
+            script.add(NOT_ISSUED, a=identity)
+        script.add(RETIRE, sub=RETIRE_INDEX, a=entry)
+        script.add(WAIT_ISSUED, a=identities[0], b=100)
+        readers.append(identities[1])
+        for position in range(entries):
+            if position != entry:
+                script.add(RETIRE, sub=RETIRE_INDEX, a=position)
+        script.add(WAIT, a=30)
+        for identity in readers:
+            script.add(NOT_ISSUED, a=identity)
+        script.add(RETIRE, sub=RETIRE_INDEX, a=entry)
+        script.add(WAIT_ALL_ISSUED, b=200)
+        script.add(RETIRE, sub=RETIRE_ALL)
+        script.add(WAIT_RETIRED, b=200)
+
+
 def blocking():
     script, place = descriptor_setup("blocking", 18)
 
@@ -925,6 +989,8 @@ def blocking():
     script.add(WAIT_ISSUED, a=blocked_ids[1], b=200)
     script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_RETIRED, b=100)
+
+    every_entry(script, place)
 
     # R2: one thread fills the register file up to the reservation, then every other thread gets its entry
     script.phase()
@@ -1073,6 +1139,30 @@ def redirect():
     script.add(WAIT, a=50)
     script.add(DEC_READY, sub=READY_HIGH)
     for thread in range(0, 6):
+        script.redirect(thread, ref.OP_HALT, 0)
+    script.add(WAIT, a=20)
+    script.read(ref.REG_STATUS)
+    script.config_wait()
+
+    # redirects while decode holds ready low, so that the output buffer holds bundles of two threads
+    # and the one behind the redirected thread's bundle must come out first
+    script.phase()
+    script.add(DEC_READY, sub=READY_HIGH)
+    for thread in (2, 3):
+        script.set_start(thread, CODE_BASE + 0x200 * (thread - 1))
+        script.go(thread)
+    for thread in (2, 3):
+        script.add(WAIT_BUNDLES, sub=thread, a=8, b=400)
+    for round_number in range(16):
+        thread = 2 + (round_number // 2) % 2
+        script.add(DEC_READY, sub=READY_LOW)
+        script.add(WAIT, a=4 + round_number % 5)
+        script.redirect(thread, ref.OP_JUMP, CODE_BASE + 0x200 * (thread - 1) + 8 * rng.randrange(16), delay=0)
+        script.add(WAIT, a=round_number % 4)
+        script.add(DEC_READY, sub=READY_HIGH)
+        script.add(WAIT_BUNDLES, sub=thread, a=4, b=300)
+        script.add(WAIT_BUNDLES, sub=5 - thread, a=4, b=300)
+    for thread in (2, 3):
         script.redirect(thread, ref.OP_HALT, 0)
     script.add(WAIT, a=20)
     script.read(ref.REG_STATUS)
