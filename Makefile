@@ -138,3 +138,6 @@ test-check-floorplan:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# model checks, kept beside the models
+-include model/model.mk
