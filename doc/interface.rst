@@ -298,16 +298,19 @@ bank with bits [6:3] and the row with bits [14:7]. The memory ports carry 64-bit
 address bits [14:3]), so bank = ``addr[3:0]`` and row = ``addr[11:4]``. A 32-byte code line lies in four
 consecutive banks and a 16-byte descriptor in an even and odd bank pair.
 
-Each port (``dp_ld0``, ``dp_ld1``, ``dp_st``) has a two-entry request queue and issues its oldest request
-as soon as that request's bank is free. Each bank serves one request per cycle, and requests for one bank
-issue in the order they were taken at the ports. Requests taken in the same cycle issue in port order,
-``dp_ld0`` first, then ``dp_ld1``, then ``dp_st``. The instruction fill and the descriptor prefetch share
+Each port (``dp_ld0``, ``dp_ld1``, ``dp_st``) has a two-entry request queue and issues its requests in
+order, the oldest as soon as its bank is free. Each bank serves one request per cycle, and requests for one
+bank issue in the order they were taken at the ports. A queue head therefore waits for every older request
+for its bank, including one that stands second in another port's queue. Requests taken in the same cycle
+issue in port order, ``dp_ld0`` first, then ``dp_ld1``, then ``dp_st``. A store writes its bank in the cycle
+it issues. The instruction fill and the descriptor prefetch share
 one 128-bit internal read port, which reads an even and odd bank pair, takes only banks that no datapath
 request uses in that cycle, and serves the fill before the prefetch.
 
-A load that is taken in cycle t and finds no older request for its bank waiting (from any port) returns
-its data with ``rvalid`` in cycle t+4. Every load returns in a later cycle when it waits for its bank, and
-each load port returns its data in request order.
+A load that is taken in cycle t, finds no older request for its bank waiting on any port, and finds its
+own port's queue empty ahead of it returns its data with ``rvalid`` in cycle t+4. A load that waits returns
+later, and by cycle t+9 at the latest, since older requests can hold it back by at most 5 cycles. Each load
+port returns its data in request order.
 
 Results where requests meet
 ---------------------------
@@ -383,7 +386,7 @@ reads the list's descriptors in order, 16 bytes each, computes each one's end ad
 thread's pre-decoded slot, which holds one descriptor. An issue picker rotates over the threads with a full
 slot. In one cycle it checks the chosen descriptor and, if it may issue, writes it to the lowest-numbered
 free register file entry. ``dp_issue_valid`` follows in the next cycle. A descriptor that cannot issue stays
-in its slot, and the picker moves on to the next thread, so one thread's blocked descriptor never holds back
+in its slot, and the picker moves on to the next thread after every choice, so one thread's blocked descriptor never holds back
 another thread's. Issue order is kept within each thread.
 
 Descriptor format
@@ -458,8 +461,11 @@ words. A descriptor is a hazard when its word range overlaps the word range of a
 thread, and at least one of the two has the write bit set. Two reads never conflict.
 
 A thread that holds no entry can always take one. A thread that holds one or more can take another only
-while the free entries outnumber the threads that hold none. With 20 entries and none held, 8 entries
-are kept back, one for each thread, and 12 are shared.
+while the free entries outnumber the threads that hold none. Every thread that holds no entry counts,
+whatever its state and whether or not its slot is full, because counting only threads with a waiting
+descriptor can deadlock. With 20 entries and none held, 8 entries are kept back, one for each thread, and
+12 are shared, so one thread can hold at most 13. An issue and a retire of the same thread in one cycle
+leave its count unchanged.
 
 A descriptor issues in cycle t when it is the picker's choice, it is not a hazard, an entry is free for
 its thread, and ``dp_issue_ready`` was high in cycle t-1. The entry written in cycle t is checked against
@@ -493,7 +499,14 @@ power-up reads an unknown value.
 
 Throughput: with four or more threads whose lists hold descriptors that do not conflict, and retires
 keeping entries free, one descriptor issues every two cycles, with bursts of one every cycle from full
-slots.
+slots. The prefetcher only takes bank pairs that the datapath leaves free, so the lists must lie in banks
+that the datapath's traffic of the moment does not use. A descriptor that can issue waits at most seven
+cycles for the picker.
+
+The block guarantees each thread one entry only. A program must therefore be able to finish with one
+descriptor of each thread in flight, and a stream must never wait for a stream whose word range conflicts
+with its own, whether of its own thread or another. A program that breaks either rule can hang with any
+number of entries.
 
 Threads
 =======
