@@ -350,8 +350,9 @@ Addresses wrap from 0x7FF8 to 0x0000. The instruction cache holds 4 KB in two wa
 bytes. A miss stops only the thread that missed while the line is filled from local memory, and other
 threads keep fetching.
 
-A redirect is taken in cycle t when ``dec_redirect_valid`` is high and the thread named is running;
-redirects for threads in any other state are ignored. From cycle t+1 on, no bundle of that thread from
+A redirect presented in cycle t (``dec_redirect_valid`` high) is taken when the thread named is running
+in cycle t+1, after the redirect has been registered. Redirects for threads in any other state are
+ignored. From cycle t+1 on, no bundle of that thread from
 before the redirect is presented. A bundle of that thread presented in cycle t itself transfers as usual,
 and decode must drop it. The operations are:
 
