@@ -713,6 +713,8 @@ def hazard():
     script.add(NOT_ISSUED, a=identities[3][1])
     script.add(RETIRE, sub=RETIRE_RECORD, a=identities[3][0])
     script.add(WAIT_ISSUED, a=identities[3][1], b=100)
+    # with 12 entries the register file is full by now, and the rest issue as entries retire
+    script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_ALL_ISSUED, b=200)
     script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_RETIRED, b=100)
@@ -963,7 +965,9 @@ def blocking():
     script.phase()
     blocker = [script.descriptor(0, 0x4000, 16, 8, ref.TYPE_WORD, writes=True)]
     blocked = [script.descriptor(1, 0x4010, 1, 8, ref.TYPE_WORD), script.descriptor(1, 0x5000, 1, 8, ref.TYPE_WORD)]
-    others = [script.descriptor(2, 0x5100 + 0x40 * i, 2, 8, ref.TYPE_WORD, writes=i % 2 == 1) for i in range(6)]
+    # six, or as many as the reservation leaves thread 2 beside the blocker's entry
+    others = [script.descriptor(2, 0x5100 + 0x40 * i, 2, 8, ref.TYPE_WORD, writes=i % 2 == 1)
+              for i in range(min(6, script.entries - ref.THREADS + 1))]
     addresses = [place(t, d)[0] for t, d in ((0, blocker), (1, blocked), (2, others))]
     words = {}
     for where, chosen in zip(addresses, (blocker, blocked, others)):
@@ -986,6 +990,17 @@ def blocking():
     script.add(WAIT, a=30)
     script.add(NOT_ISSUED, a=blocked_ids[0])
     script.add(RETIRE, sub=RETIRE_RECORD, a=blocker_id)
+    script.add(WAIT_ISSUED, a=blocked_ids[0], b=200)
+    # the second of thread 1 also needs the reservation, which 12 entries do not leave it
+    model = ref.RegisterFile(script.entries)
+    for descriptor in others + blocked[:1]:
+        model.issue(descriptor)
+    if model.may_take(1):
+        script.add(WAIT_ISSUED, a=blocked_ids[1], b=20)
+    else:
+        script.add(WAIT, a=20)
+        script.add(NOT_ISSUED, a=blocked_ids[1])
+    script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_ISSUED, a=blocked_ids[1], b=200)
     script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_RETIRED, b=100)
