@@ -7,7 +7,8 @@ This document specifies what is seen at the ports and in the configuration regis
 model. All signals are synchronous to the rising edge of ``clk``. "Cycle t" is the clock period
 that ends with rising edge t, and a signal "sampled in cycle t" is taken at the end of that cycle.
 Every input is registered before it reaches logic, and every output comes straight from a
-register. The one exception is the redirect kill path described under `Fetch`_.
+register. There are two exceptions. The redirect kill path is described under `Fetch`_, and the memory
+ports' request queues compare the bank of a request with the queued ones as it is taken.
 
 Ports
 =====

@@ -99,6 +99,11 @@ Arrival order per bank is kept by an age mask in each queue slot, set when the r
 names the older requests of the other ports. A queue head may issue when no older request waits for its
 bank. Requests taken in one cycle are ordered load 0, load 1, store.
 
+The age mask is computed from the address at the pins, before the queue register, so that the grant in
+cycle 1 reads it straight from flops. This is the second exception to the rule that port inputs go straight
+into a register, besides the redirect kill. The path is timed within the 40% input budget, and it is the
+worst path of the first placement (+35 ps at 1.092 ns with ideal clocks, run place-1).
+
 Fetch
 -----
 
@@ -159,8 +164,9 @@ Outline
 Utilization counts standard cells and macros over the core, as the flow's ``CORE_UTILIZATION`` and the
 sign-off figure do. The macros take 16 x 16.72 x 42.0 + 2 x 33.25 x 46.8 = 14,348 um2. With about
 7,000 um2 of standard cells after scan (an estimate until the first synthesis), 54% gives a core of
-(7,000 + 14,348) / 0.54 = 39,530 um2, which at 1.2 to 1 is 218 x 182 um. The outline is fixed at RTL
-freeze from the measured area.
+(7,000 + 14,348) / 0.54 = 39,530 um2, which at 1.2 to 1 is 218 x 182 um. The first placement (run
+place-1) measured 5,952 um2 of standard cells after the scan swap, which gives a core of 212.60 x
+177.12 um (53.9% at the floorplan). The outline is fixed at RTL freeze from the measured area.
 
 Banks and channels
 ------------------
@@ -170,8 +176,9 @@ The banks stand in four columns of four, flush with the south and west core edge
 channel A, columns 2 and 3 across channel B, and columns 1 and 2 stand back to back. Columns 0 and 2 are
 mirrored so that their pins face east. Each channel is about 20 um wide and holds each bank's request mux,
 its hold delay cells and the column return registers. The west half is then 4 x 16.72 + 2 x 20 = 107 um
-wide. Four banks stand 168 um tall, which leaves a 14 um strip at the top of the core for the fabric
-ingress, egress and configuration logic under the ``fab_`` pins.
+wide. Four banks stand 168 um tall, which leaves a strip at the top of the core for the fabric
+ingress, egress and configuration logic under the ``fab_`` pins. It was planned at 14 um and is 9.1 um
+with the measured core, so part of that logic places east of the strip, where the ``fab_`` pins end.
 
 Cache ways and logic
 --------------------

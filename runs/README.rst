@@ -21,3 +21,92 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - DRC
      - Cell area (um2)
      - Record
+   * - synth-16
+     - 954a29d
+     - synthesis
+     - 1.092
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,385 (before scan)
+     - `synth-16 and synth-20`_
+   * - synth-20
+     - 20f19f7
+     - synthesis
+     - 1.092
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,385 (before scan)
+     - `synth-16 and synth-20`_
+   * - place-1
+     - bea3c53
+     - placement
+     - 1.136
+     - +0.062
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,952 after scan swap
+     - `place-1`_
+
+synth-16 and synth-20
+=====================
+
+The first synthesis of the whole RTL, with ``DESC_ENTRIES`` at the planned 16, gave 32,994 logic cells
+(7,124 flops, 26 clock gates) and 18 macros. That is well under the 50,000-cell estimate, which counted
+14,000 cells each for the local memory and the register file. Our local memory came out at about 6,700
+cells and the register file at about 8,700, because the port queues hold precomputed bank selects and the
+register file keeps no more than the entry data and a slot-by-entry hazard table. No logic is added to
+reach a size, so ``DESC_ENTRIES`` takes the top of its 12 to 20 range, the setting that comes nearest.
+At 20 entries synthesis gives 37,684 logic cells (7,776 flops, 30 clock gates), 19,427 um2 with macros
+(``make cells``). A 12-entry build was not synthesized, since it moves the count away from the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DESC_ENTRIES
+     - Logic cells
+     - Flops
+     - Commit
+   * - 16
+     - 32,994
+     - 7,124
+     - 954a29d
+   * - 20
+     - 37,684
+     - 7,776
+     - 20f19f7
+
+place-1
+=======
+
+The first placement of the full design, at commit bea3c53 (RTL as of 20f19f7), on the floorplan that the
+plan describes: core 212.60 x 177.12 um from 54% utilization at 1.2 to 1, 53.9% measured at the floorplan,
+banks in four columns, cache ways on the north edge east of column 3, 8 scan chains of 972 flops. Setup
+slack at SS with ideal clocks and placement parasitics was +61.7 ps at 1.136 ns and +35.3 ps at 1.092 ns,
+with no failing endpoint. All ten worst paths start at ``dp_st_addr`` or ``dp_st_valid``, the store port's
+inputs, which the store queue decodes to a bank and compares against the other ports' queued banks before
+its first register (see the plan's Pipelines section). The worst register-to-register path has more slack
+than these. Hold was not repaired or judged at this stage.
+
+Excerpt of build/ifu/reports/place_1092ps.rpt::
+
+    place at 1092 ps, slow corner: WNS 35.3 ps, TNS 0.0 ps, 0 failing endpoints
+    Startpoint: dp_st_addr[1] (input port clocked by clk)
+    Endpoint: u_lm.u_st.second_mask[1]_reg
+                          436.8  436.8 ^ input external delay
+         13   10.9  137.4  139.9  670.8 v _42950_/Y (INVx1_ASAP7_75t_R)
+                    15.7    0.0 1003.2 v u_lm.u_st.second_mask[1]_reg/D (SDFHx1_ASAP7_75t_L)
+                          -23.4 1038.6   library setup time
+                                  35.3   slack (MET)
+
+The fabric strip above the banks came out at 9.1 um instead of the planned 14 um, because the measured cell
+area (5,952 um2 after the scan swap) is below the plan's 7,000 um2 estimate, and the core follows the
+specification's 54% and 1.2 to 1. The fabric logic places partly east of the strip, next to the ``fab_``
+pins at the north-east.
