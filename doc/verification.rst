@@ -15,7 +15,9 @@ builds every test step by step while ``model/ifu_ref.py`` follows the block's st
 in a script comes from the model. A script is a list of 320-bit records: stores that fill the local memory,
 configuration packets with their expected replies, descriptor records with the model's register file
 entry and error code, memory request streams with the model's take cycle, return cycle and data for each
-request, thread starts, redirects, and waits with time limits.
+request, thread starts, redirects, and waits with time limits. Its first record gives the number of
+register file entries it was written for. The testbench takes the entry count of the design from
+``+entries`` (20, the size as built, when it is not given) and fails a script written for another count.
 
 Four agents sit around the design, one for each interface. Each keeps its own scoreboard, which applies the
 rules of the interface specification to what it sees, and compares with the script where the script gives
@@ -67,7 +69,8 @@ Runs
    * - ``workload``
      - Eight threads loop on 3.5 KB of cached code with ``dec_ready`` high, eight looping descriptor lists
        issue with retires 3 to 6 cycles later, and two loads and a store go every cycle without bank conflicts.
-       Every bundle, issue and load is checked. It prints the four rates over a 2,400-cycle window.
+       Every bundle, issue and load is checked. It prints the four rates over a 2,400-cycle window and fails
+       when one is below the sustained figure of the specification less 0.5%.
      - R5 throughput
      -
    * - ``idle``
@@ -97,21 +100,30 @@ Runs
        stride 0, ranges that contain each other, the top of memory. Held ranges inside the candidate. A burst
        of eight from full slots with dependent descriptors of one thread. Errors: 0x7FC0 past 32 KB, length 0,
        thread field, the order of codes, base past 32 KB, product overflow, and an end of exactly 0x7FFF,
-       each seen in ``THREAD_STATE`` and ``STATUS``, then a start that clears the fault.
+       each seen in ``THREAD_STATE`` and ``STATUS``, then a start that clears the fault. The end address of
+       a walking one in length and in stride, every pair, and of random operands with ends at 0x7FFF and
+       0x8000, in 32 lists that each stop at a range error (256 entries read back with their end). A
+       descriptor error of a thread that waits on a channel, after which the channel rises and the thread
+       stays in fault without fetching, while a waiting thread without an error wakes.
      - R1, R4
      - a byte compare in place of word indices, a compare of the first word alone, the entry written a
        cycle late
    * - ``blocking``
-     - A thread blocked by a hazard while another issues six descriptors, retires of indices 14 to 31 that
-       must be ignored, then one thread filling the register file up to the reservation (nine entries, the
-       model's figure) while each other thread still gets its entry, and ``STATUS`` counting 9 and then 16.
-     - R2
+     - A thread blocked by a hazard while another issues six descriptors, and retires of indices 18 to 21
+       and 31, whose entries are empty or beyond the register file, which must be ignored. For every entry
+       in turn a write held there, against which the next descriptor of every thread must wait, recorded
+       once as the entry is written under seven full slots and once as the eighth slot fills, with the
+       register file filled one issue at a time so that every thread holds and retires every entry. Then
+       one thread filling the register file up to the reservation (13 entries, the model's figure) while
+       each other thread still gets its entry, and ``STATUS`` counting 13 and then 20.
+     - R2, R4
      - no reservation, held counts that drift from the entries, a picker that moves on only when it issues
    * - ``redirect``
      - Start at a second word, wrap from 0x7FF8 to 0, jumps with ignored address bits at every delay after the
        previous one to cached and missing lines with ``dec_ready`` high and random, jumps during a fill, wait
        and halt at every delay, wake by a channel, a wait on a channel already high, redirects for a thread
-       that is not running, five threads missing at once, and new code after an invalidate.
+       that is not running, five threads missing at once, redirects while ``dec_ready`` is low and the
+       output buffer holds bundles of two threads, and new code after an invalidate.
      - R6
      -
    * - ``reset``
@@ -130,8 +142,46 @@ Runs
      - all
      - all of the above
 
-The R2 and R4 cases run at the 16 entries of the block as built. The design review asks for R4 at 12 and
-20 entries as well, which the testbench cannot do, since it does not override the design's parameters.
+The R2 and R4 cases run at the 20 entries of the block as built in these runs. The design review asks for
+R4 at 12 and 20 entries, which the next section covers.
+
+Other register file sizes
+=========================
+
+The testbench never overrides the design's parameters, so ``scripts/bench_entries.sh`` builds the top
+again for each size. It copies the RTL to ``build/bench_entries/N``, changes only the default of
+``DESC_ENTRIES`` in the top, builds the testbench with ``verilator --binary --timing`` on the kit's models
+(the bank model with a plain write in place of its OR, the clock gate of ``tests/xcheck``, and our way
+model), and runs ``hazard``, ``blocking`` and ``config`` at 1.136 ns with ``+entries=N`` on scripts that
+``model/make_cases.py --entries N`` writes. Other runs do not depend on the entry count. The script fails
+when a build or a run fails, and when the scripts for the size as built differ from those in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Entries built
+     - Scripts for
+     - Runs
+     - Result
+   * - 12
+     - 12
+     - hazard, blocking, config
+     - pass
+   * - 20
+     - 20
+     - hazard, blocking, config
+     - pass
+   * - 20
+     - 12
+     - hazard, blocking, config
+     - all three fail
+
+The last row is the check against a bad input (``scripts/bench_entries.sh --cases 12 20``). The hazard run
+sees issues into entries 12 and above, the blocking run sees a thread take entries past the reservation
+of 12, and the configuration run reads an ``ID`` of 0x5A161401 where 0x5A160C01 is due. A run at 16
+entries passes as well.
 
 Measured figures
 ================
@@ -165,12 +215,80 @@ lists in bank pairs 0 to 3 as blocks of four descriptors, armed again block by b
 loads and stores through banks 8 to 15. With the lists spread over all banks the rate falls to about 0.38,
 because the datapath then takes the bank pair that the prefetcher needs about a quarter of the time.
 
-All eleven runs take under 0.2 s of processor time together on the RTL.
+All eleven runs take about 0.4 s of processor time together on the RTL, and sign-off's bench check, with
+its build, about 15 s.
+
+Mutants and coverage
+====================
+
+These figures come from ``signoff run signoff/ifu.toml --only mutants,coverage -j 4`` at commit 72715e5,
+with 20 register file entries. No line or branch is excluded and no module is kept from mutation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Measured
+     - Bar
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 14 of 20
+   * - Lines reached
+     - 100%
+     - 90%
+   * - Branches reached
+     - 100%
+     - 90%
+
+One control mutant, ``~redir_take`` stuck at 1 in the start decode of ``thr_top``, was proved to change no
+output and replaced. Before the tests below were added the same draw caught 23 of 30 and 19 of 20, and the
+branches reached were 98.8%. Each survivor of that run got a test from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Test that catches it now
+   * - ``lm_top.v``, the prefetch blocked by every grant of load port 1
+     - The workload run fails when ``desc_rate`` falls below 0.495. With the mutant it is 0.
+   * - ``thr_top.v``, a descriptor error that leaves thread 5 waiting
+     - The hazard run faults eight waiting threads and raises their channels. Thread 5 fetches.
+   * - ``dpf_csa_level.v``, one majority bit of the first carry-save level
+     - The walking one of length 512 and stride 32 in the hazard run gets a range error.
+   * - ``drf_top.v``, entry 8 never freed by a retire
+     - The blocking run issues into entry 9 while entry 8 is the lowest free one.
+   * - ``drf_top.v``, a retire of entry 5 by thread 7 not counted for the thread
+     - Thread 0 takes 14 entries in the reservation phase of the blocking run, where 13 are allowed.
+   * - ``drf_top.v``, the hazard of slot 4 against entry 4 not recorded when the entry is written
+     - The blocking run holds a write in entry 4 against every slot.
+   * - ``ic_out.v``, the output buffer's second bundle taken while the first is killed (coverage)
+     - The redirect run redirects a thread while ``dec_ready`` is low and the buffer holds two threads.
+
+Two mutants survive, and neither changes anything that the interface specification constrains.
+
+* ``lm_column.v`` line 35, reset value 1 for bit 0 of column 0's ``internal_pair``. The column takes its
+  reset only when its gate is open, that is when a read was in flight as reset began. The column then
+  returns one false internal read in the third cycle after the unit leaves reset. Its source bit says prefetch,
+  so the fetch unit ignores it, and the prefetch unit's gate is closed at that edge. That gate opens only
+  for a list or slot that is not empty or for a configuration write, and the first write after reset
+  reaches the registers two cycles too late. A run of the reset test with probes on a copy of the RTL
+  shows three such returns after its three resets and none of them reaching the prefetcher.
+* ``ifu_unit_gate.v`` line 14, the enable register of the configuration gate stuck at 1. The decoder
+  then takes a word that arrives during idle one cycle earlier, so its credit and any reply come one
+  cycle earlier. The interface gives no latency for either, so no test of the specification can tell.
+  What the gate saves is measured by the idle power script.
 
 Misses and limits
 =================
 
-* R4 is run at 16 entries only.
+* Two mutants survive, as described above.
+* ``scripts/bench_entries.sh`` is an own script outside sign-off's bench check, which runs the block as
+  built.
 * Bundles presented in a redirect cycle are checked for program order but not counted.
 * Where the interface leaves an outcome free, nothing is checked: the order of fills and descriptor reads
   against stores still queued, and the moment a configuration command, a halt or a wake takes effect.
