@@ -1,0 +1,69 @@
+# Own checks that sign-off does not make: scan shift, idle power, SLVT share and clock tree.
+# Each check-* target runs a check on the latest database (or on CHECKS_NETLIST and CHECKS_SPEF,
+# the final netlist and SPEF that a sign-off run writes), and each test-* target shows that the
+# check fails on its bad inputs.
+
+SHELL := bash
+CHECKS_DIR ?= build/checks
+CHECKS_STAGES ?= final route cts place
+CHECKS_DB ?= $(firstword $(foreach stage,$(CHECKS_STAGES),$(wildcard build/ifu/$(stage).odb)) build/ifu/final.odb)
+CHECKS_NETLIST ?=
+CHECKS_SPEF ?=
+CHECKS_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST),--odb $(CHECKS_DB))
+
+.PHONY: checks test-checks check-scan-shift test-scan-shift check-slvt-share test-slvt-share
+
+checks: check-scan-shift check-slvt-share
+test-checks: test-scan-shift test-slvt-share
+
+# $(call expect_failure,name,command,texts): the command must fail and print every text
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/tests
+	@log=$(CHECKS_DIR)/tests/$(1).log; \
+	if $(2) > $$log 2>&1; then echo "$(1): accepted, see $$log"; exit 1; fi; \
+	for text in $(3); do \
+	  grep -q -- "$$text" $$log || { echo "$(1): failed without '$$text', see $$log"; exit 1; }; \
+	done; \
+	grep -E "FAIL" $$log | tail -4; echo "$(1): rejected as it should be"
+endef
+
+# scan shift through every chain
+
+check-scan-shift:
+	python3 scripts/scan_shift.py $(CHECKS_SOURCE) --work $(CHECKS_DIR)/scan
+
+test-scan-shift:
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	$(if $(CHECKS_NETLIST),cp $(CHECKS_NETLIST) $(CHECKS_DIR)/scan_bad/good.v,\
+	  python3 -c 'import sys; sys.path.insert(0, "scripts"); import netlist; \
+	  netlist.write_netlist("$(abspath $(CHECKS_DB))", "$(CHECKS_DIR)/scan_bad/good.v")')
+	python3 tests/cases/scan_bad_netlist.py $(CHECKS_DIR)/scan_bad/good.v $(CHECKS_DIR)/scan_bad
+	$(call expect_failure,scan_missing,python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/none.v \
+	  --work $(CHECKS_DIR)/scan_missing,"cannot run" "scan_shift: FAIL")
+	$(call expect_failure,scan_cut,python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/scan_cut.v \
+	  --work $(CHECKS_DIR)/scan_cut,"chain 2 breaks" "scan_out\[2\] does not carry scan_in\[2\]")
+	$(call expect_failure,scan_crossed,python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/scan_crossed.v \
+	  --work $(CHECKS_DIR)/scan_crossed,"chain 3 ends at scan_out\[5\]" "it carries scan_in\[5\]")
+	$(call expect_failure,scan_gate_closed,python3 scripts/scan_shift.py \
+	  --netlist $(CHECKS_DIR)/scan_bad/scan_gate_closed.v --work $(CHECKS_DIR)/scan_gate_closed,\
+	  "unknown bits" "scan_shift: FAIL")
+
+# SLVT share, against the specification's 25 % and the plan's 10 % at 880 MHz
+
+check-slvt-share:
+	python3 scripts/slvt_share.py $(CHECKS_SOURCE) --work $(CHECKS_DIR)/slvt
+
+test-slvt-share:
+	@mkdir -p $(CHECKS_DIR)/slvt_bad
+	$(if $(CHECKS_NETLIST),cp $(CHECKS_NETLIST) $(CHECKS_DIR)/slvt_bad/good.v,\
+	  python3 -c 'import sys; sys.path.insert(0, "scripts"); import netlist; \
+	  netlist.write_netlist("$(abspath $(CHECKS_DB))", "$(CHECKS_DIR)/slvt_bad/good.v")')
+	python3 tests/cases/slvt_bad_netlist.py $(CHECKS_DIR)/slvt_bad/good.v $(CHECKS_DIR)/slvt_bad
+	$(call expect_failure,slvt_missing,python3 scripts/slvt_share.py --netlist $(CHECKS_DIR)/slvt_bad/none.v,\
+	  "cannot run")
+	$(call expect_failure,slvt_third,python3 scripts/slvt_share.py --netlist $(CHECKS_DIR)/slvt_bad/slvt_third.v,\
+	  "FAIL. 33.3[0-9] % SLVT .* specification")
+	$(call expect_failure,slvt_eighth,python3 scripts/slvt_share.py --netlist $(CHECKS_DIR)/slvt_bad/slvt_eighth.v,\
+	  "PASS. 12.5[0-9] % SLVT .* specification" "FAIL. 12.5[0-9] % SLVT against the plan")
+	$(call expect_failure,slvt_unknown,python3 scripts/slvt_share.py --netlist $(CHECKS_DIR)/slvt_bad/slvt_unknown.v,\
+	  "unknown Vt: BUFx2_ASAP7_75t_XL")
