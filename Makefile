@@ -28,6 +28,9 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS MAKE_TRACKS 
 export SYNTH_LIBS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD_FF TIE_HIGH TIE_LOW ADDER_MAP ABC_SCRIPT
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE PIN_FILE
 export ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SCAN_CHAINS SETUP_MARGIN_PS REPAIR_PERIOD_PS REPORT_PERIODS_PS
+export CTS_ROOT_BUFFER CTS_BUFFERS UNIT_GATE_OFFSET HOLD_MARGIN_PS HOLD_BUFFER_PERCENT
+export ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS DETAILED_ROUTE_ITERATIONS RCX_RULES ROUTE_STEP
+export FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY
 
 # stage inputs: files whose content counts, and settings whose values count
 SYNTH_FILES := flow/synth.tcl $(DESIGN_FILES)
@@ -43,6 +46,16 @@ GPL_FILES := $(OPENROAD_FILES) flow/gpl.tcl flow/scan_stitch.tcl
 GPL_VARS := $(OPENROAD_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SCAN_CHAINS
 PLACE_FILES := $(OPENROAD_FILES) flow/place.tcl flow/report.tcl
 PLACE_VARS := $(OPENROAD_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS SETUP_MARGIN_PS REPORT_PERIODS_PS
+CTS_FILES := $(OPENROAD_FILES) flow/cts.tcl flow/report.tcl flow/report_tree.tcl
+CTS_VARS := $(PLACE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS UNIT_GATE_OFFSET HOLD_MARGIN_PS HOLD_BUFFER_PERCENT
+GRT_FILES := $(OPENROAD_FILES) flow/route.tcl flow/report.tcl flow/report_tree.tcl
+GRT_VARS := $(PLACE_VARS) HOLD_MARGIN_PS HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS
+ROUTE_FILES := $(GRT_FILES)
+ROUTE_VARS := $(OPENROAD_VARS) ROUTING_LAYERS DETAILED_ROUTE_ITERATIONS RCX_RULES
+FINAL_FILES := $(OPENROAD_FILES) flow/final.tcl
+FINAL_VARS := $(OPENROAD_VARS) FILL_CELLS
+GDS_FILES_READ := $(KLAYOUT_TECH) $(STREAM_SCRIPT)
+GDS_VARS := TECH_LEF CELL_LEFS MACRO_LEFS GDS_FILES GDS_ALLOW_EMPTY
 
 # $(call stage_hash,previous hash,files,variables)
 stage_hash = $(shell { echo '$(1)'; cat $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha1sum | cut -c1-16)
@@ -51,10 +64,16 @@ SYNTH_HASH := $(call stage_hash,,$(SYNTH_FILES),$(SYNTH_VARS))
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_FILES),$(FLOORPLAN_VARS))
 GPL_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(GPL_FILES),$(GPL_VARS))
 PLACE_HASH := $(call stage_hash,$(GPL_HASH),$(PLACE_FILES),$(PLACE_VARS))
+CTS_HASH := $(call stage_hash,$(PLACE_HASH),$(CTS_FILES),$(CTS_VARS))
+GRT_HASH := $(call stage_hash,$(CTS_HASH),$(GRT_FILES),$(GRT_VARS))
+ROUTE_HASH := $(call stage_hash,$(GRT_HASH),$(ROUTE_FILES),$(ROUTE_VARS))
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),$(FINAL_FILES),$(FINAL_VARS))
+GDS_HASH := $(call stage_hash,$(FINAL_HASH),$(GDS_FILES_READ),$(GDS_VARS))
 
 # a stage whose database is gone runs again, whatever its stamp says
-$(foreach stage,synth.v floorplan.odb gpl.odb place.odb,\
+$(foreach stage,synth.v floorplan.odb gpl.odb place.odb cts.odb grt.odb route.odb final.odb,\
   $(if $(wildcard $(BUILD_DIR)/$(stage)),,$(shell rm -f $(STAMPS)/$(basename $(stage))-*)))
+$(if $(wildcard $(BUILD_DIR)/final.gds),,$(shell rm -f $(STAMPS)/gds-*))
 
 # log lines that stop the flow: the timer's warnings about constraints that match nothing
 LOG_ERRORS := \[WARNING STA-0[0-9]+\] .*(not found|no valid objects)
@@ -73,7 +92,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan gpl place cells check-floorplan test-check-floorplan clean
+.PHONY: synth floorplan gpl place cts grt route final gds signoff cells check-floorplan test-check-floorplan clean
 
 # the floorplan check reads the latest placed database
 CHECKED_DB ?= $(firstword $(wildcard $(BUILD_DIR)/place.odb $(BUILD_DIR)/gpl.odb) $(BUILD_DIR)/gpl.odb)
@@ -84,6 +103,11 @@ synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 gpl: $(STAMPS)/gpl-$(GPL_HASH)
 place: $(STAMPS)/place-$(PLACE_HASH)
+cts: $(STAMPS)/cts-$(CTS_HASH)
+grt: $(STAMPS)/grt-$(GRT_HASH)
+route: $(STAMPS)/route-$(ROUTE_HASH)
+final: $(STAMPS)/final-$(FINAL_HASH)
+gds: $(STAMPS)/gds-$(GDS_HASH)
 
 $(STAMPS)/synth-$(SYNTH_HASH):
 	@test -n "$(DESIGN_FILES)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
@@ -100,6 +124,36 @@ $(STAMPS)/gpl-$(GPL_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/gpl-$(GPL_HASH)
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	@grep -E "^timing:" $(BUILD_DIR)/logs/place.log
+
+$(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	@grep -E "^(cts|clock|timing):" $(BUILD_DIR)/logs/cts.log
+
+$(STAMPS)/grt-$(GRT_HASH): | $(STAMPS)/cts-$(CTS_HASH)
+	$(call run_stage,grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+	@grep -E "^(route|antenna|timing):" $(BUILD_DIR)/logs/grt.log
+
+$(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/grt-$(GRT_HASH)
+	$(call run_stage,route,ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
+	@grep -E "^(route|timing):" $(BUILD_DIR)/logs/route.log
+
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	@grep -E "^(final|supply):" $(BUILD_DIR)/logs/final.log
+
+# The GDS is streamed from the final DEF with the platform's layer map. The KLayout technology
+# names its LEFs relative to the DEF's folder, so the flow writes its own copy there.
+$(STAMPS)/gds-$(GDS_HASH): | $(STAMPS)/final-$(FINAL_HASH)
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
+	$(call run_stage,gds,klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.gds \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(STREAM_SCRIPT))
+	@! grep -E "ERROR" $(BUILD_DIR)/logs/gds.log || { echo "gds: the stream has errors"; exit 1; }
+
+# The whole sign-off of the routed database. It runs for hours.
+signoff: gds
+	signoff run signoff/ifu.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff
 
 # synthesized cell count, without the macros
 cells: synth

@@ -61,3 +61,24 @@ SCAN_CHAINS := 8
 SETUP_MARGIN_PS := 20
 REPAIR_PERIOD_PS := 1092
 REPORT_PERIODS_PS := 1136 1092
+
+# clock tree: LVT buffers, unit gates this far east of the banks, hold repaired with a margin
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+UNIT_GATE_OFFSET := 3
+HOLD_MARGIN_PS := 15
+HOLD_BUFFER_PERCENT := 40
+
+# routing: signals on M2 to M7, each layer's global-route capacity reduced by its adjustment
+ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+CONGESTION_ITERATIONS := 50
+DETAILED_ROUTE_ITERATIONS := 64
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# fill and GDS: every row filled, the cells' GDS merged into the stream of the final DEF; the
+# SRAM abstracts have no GDS and stay empty cells
+FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
+GDS_FILES := $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
