@@ -11,10 +11,15 @@ CHECKS_NETLIST ?=
 CHECKS_SPEF ?=
 CHECKS_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST),--odb $(CHECKS_DB))
 
-.PHONY: checks test-checks check-scan-shift test-scan-shift check-slvt-share test-slvt-share
+# the clock tree check needs a database with a tree
+CHECKS_TREE_DB ?= $(firstword $(foreach stage,final route cts,$(wildcard build/ifu/$(stage).odb)) build/ifu/cts.odb)
+CHECKS_SLOW_SPEF ?=
 
-checks: check-scan-shift check-slvt-share
-test-checks: test-scan-shift test-slvt-share
+.PHONY: checks test-checks check-scan-shift test-scan-shift check-slvt-share test-slvt-share \
+  check-clock-tree test-clock-tree
+
+checks: check-scan-shift check-slvt-share check-clock-tree
+test-checks: test-scan-shift test-slvt-share test-clock-tree
 
 # $(call expect_failure,name,command,texts): the command must fail and print every text
 define expect_failure
@@ -67,3 +72,20 @@ test-slvt-share:
 	  "PASS. 12.5[0-9] % SLVT .* specification" "FAIL. 12.5[0-9] % SLVT against the plan")
 	$(call expect_failure,slvt_unknown,python3 scripts/slvt_share.py --netlist $(CHECKS_DIR)/slvt_bad/slvt_unknown.v,\
 	  "unknown Vt: BUFx2_ASAP7_75t_XL")
+
+# clock insertion and skew at the slow corner, against the plan's 300 ps and 30 ps at port registers
+
+check-clock-tree:
+	python3 scripts/clock_tree_report.py --odb $(CHECKS_TREE_DB) $(if $(CHECKS_SLOW_SPEF),--spef $(CHECKS_SLOW_SPEF)) \
+	  --work $(CHECKS_DIR)/clock
+
+test-clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_bad
+	GOOD_DB=$(CHECKS_TREE_DB) BAD_DB=$(CHECKS_DIR)/clock_bad/skewed.odb \
+	  openroad -no_init -exit tests/cases/clock_skewed.tcl > $(CHECKS_DIR)/clock_bad/skewed.log 2>&1
+	$(call expect_failure,clock_missing,python3 scripts/clock_tree_report.py --odb $(CHECKS_DIR)/clock_bad/none.odb \
+	  --work $(CHECKS_DIR)/clock_missing,"cannot run")
+	$(call expect_failure,clock_no_tree,python3 scripts/clock_tree_report.py --odb build/ifu/place.odb \
+	  --work $(CHECKS_DIR)/clock_no_tree,"no clock tree: [0-9]* of [0-9]* clock pins have no buffer")
+	$(call expect_failure,clock_skewed,python3 scripts/clock_tree_report.py --odb $(CHECKS_DIR)/clock_bad/skewed.odb \
+	  --work $(CHECKS_DIR)/clock_skewed,"latest dec_bundle\[0\]_reg/CLK" "FAIL skew at the port registers")
