@@ -11,15 +11,19 @@ CHECKS_NETLIST ?=
 CHECKS_SPEF ?=
 CHECKS_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST),--odb $(CHECKS_DB))
 
+# idle power reads the final netlist with its typical SPEF, else a database with placement estimates
+CHECKS_TYPICAL_SPEF ?=
+CHECKS_POWER_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST) --spef $(CHECKS_TYPICAL_SPEF),--odb $(CHECKS_DB))
+
 # the clock tree check needs a database with a tree
 CHECKS_TREE_DB ?= $(firstword $(foreach stage,final route cts,$(wildcard build/ifu/$(stage).odb)) build/ifu/cts.odb)
 CHECKS_SLOW_SPEF ?=
 
 .PHONY: checks test-checks check-scan-shift test-scan-shift check-slvt-share test-slvt-share \
-  check-clock-tree test-clock-tree
+  check-clock-tree test-clock-tree check-idle-power test-idle-power
 
-checks: check-scan-shift check-slvt-share check-clock-tree
-test-checks: test-scan-shift test-slvt-share test-clock-tree
+checks: check-scan-shift check-slvt-share check-clock-tree check-idle-power
+test-checks: test-scan-shift test-slvt-share test-clock-tree test-idle-power
 
 # $(call expect_failure,name,command,texts): the command must fail and print every text
 define expect_failure
@@ -89,3 +93,20 @@ test-clock-tree:
 	  --work $(CHECKS_DIR)/clock_no_tree,"no clock tree: [0-9]* of [0-9]* clock pins have no buffer")
 	$(call expect_failure,clock_skewed,python3 scripts/clock_tree_report.py --odb $(CHECKS_DIR)/clock_bad/skewed.odb \
 	  --work $(CHECKS_DIR)/clock_skewed,"latest dec_bundle\[0\]_reg/CLK" "FAIL skew at the port registers")
+
+# idle against full-load standard-cell power at 1.136 and 1.092 ns, against the specification's 15 %
+
+check-idle-power:
+	python3 scripts/idle_power.py $(CHECKS_POWER_SOURCE) --work $(CHECKS_DIR)/power
+
+test-idle-power:
+	@mkdir -p $(CHECKS_DIR)/power_bad
+	GOOD_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/power_bad/gate_open.odb \
+	  openroad -no_init -exit tests/cases/power_gate_open.tcl > $(CHECKS_DIR)/power_bad/gate_open.log 2>&1
+	$(call expect_failure,power_missing,python3 scripts/idle_power.py --odb $(CHECKS_DIR)/power_bad/none.odb \
+	  --work $(CHECKS_DIR)/power_missing,"cannot run")
+	$(call expect_failure,power_scope,python3 scripts/idle_power.py --odb $(CHECKS_DB) --periods 1.136 \
+	  --scope ifu_tb/nothing --work $(CHECKS_DIR)/power,"only 0.0 % of pins have activity" \
+	  "clock pins behind a clock gate have no activity")
+	$(call expect_failure,power_gate_open,python3 scripts/idle_power.py --odb $(CHECKS_DIR)/power_bad/gate_open.odb \
+	  --periods 1.136 --work $(CHECKS_DIR)/power_gate_open,"u_gate_ic.u_gate.u_icg.$$" "FAIL at 1.136 ns")
