@@ -89,5 +89,8 @@ dict for {name pin} $sinks {
   set on_port [dict exists $port_instances $instance]
   puts $handle "SINK $kind $on_port $arrival [join [clock_path $iterm] { }] $name"
 }
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "is_clock && direction == input"] {
+  puts $handle "GATE [get_property $pin arrival_max_rise] [get_full_name $pin]"
+}
 close $handle
 puts "CLOCK DONE [dict size $sinks] sinks"
