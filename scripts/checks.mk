@@ -107,6 +107,6 @@ test-idle-power:
 	  --work $(CHECKS_DIR)/power_missing,"cannot run")
 	$(call expect_failure,power_scope,python3 scripts/idle_power.py --odb $(CHECKS_DB) --periods 1.136 \
 	  --scope ifu_tb/nothing --work $(CHECKS_DIR)/power,"only 0.0 % of pins have activity" \
-	  "clock pins behind a clock gate have no activity")
+	  "clock pins behind a gate have no activity")
 	$(call expect_failure,power_gate_open,python3 scripts/idle_power.py --odb $(CHECKS_DIR)/power_bad/gate_open.odb \
 	  --periods 1.136 --work $(CHECKS_DIR)/power_gate_open,"u_gate_ic.u_gate.u_icg.$$" "FAIL at 1.136 ns")

@@ -237,7 +237,8 @@ def main():
             for test in TESTS:
                 windows[test, period] = simulate(binary, work, test, period)
         with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-            jobs = {key: pool.submit(power, work, source, key[1], key[0], window, arguments.scope) for key, window in windows.items()}
+            jobs = {key: pool.submit(power, work, source, key[1], key[0], window, arguments.scope)
+                    for key, window in windows.items()}
             for key, job in jobs.items():
                 results[key] = job.result()
     except (PowerError, netlist.NetlistError, cell_models.ModelError, OSError) as error:
@@ -247,9 +248,11 @@ def main():
 
     estimate = "odb" in source
     first = next(iter(results.values()))
+    clock = "propagated through its tree" if source["tree"] else "ideal, no tree yet (estimate)"
     print(f"idle_power: {path.name}, TT libraries, parasitics {first['parasitics']}"
-          + (" (estimate)" if estimate else "") + f", clock {'propagated through its tree' if source['tree'] else 'ideal, no tree yet (estimate)'}")
-    print("  activity from the bench's runs on the netlist (Verilator, cell models from Liberty), dumped over each window")
+          + (" (estimate)" if estimate else "") + f", clock {clock}")
+    print("  activity from the bench's runs on the netlist (Verilator, cell models from Liberty), "
+          "dumped over each window")
     for period in arguments.periods:
         full, idle = results["workload", period], results["idle", period]
         for figures, window in ((full, windows["workload", period]), (idle, windows["idle", period])):
@@ -271,8 +274,9 @@ def main():
             if share < ANNOTATED_PCT:
                 failures.append(f"{figures['name']}: only {share:.1f} % of pins have activity from the dump")
             if figures["gated_unannotated"]:
-                failures.append(f"{figures['name']}: {figures['gated_unannotated']} clock pins behind a clock gate "
-                                f"have no activity from the dump, so the timer would clock them at the full rate")
+                failures.append(f"{figures['name']}: {figures['gated_unannotated']} register or buffer clock pins "
+                                f"behind a gate have no activity from the dump, so the timer would clock them at "
+                                f"the full rate")
         ratio = 100.0 * idle["cells"] / full["cells"]
         good = ratio <= LIMIT_PCT
         print(f"idle_power: {'PASS' if good else 'FAIL'} at {period} ns, idle {idle['cells']:.3f} mW against full "

@@ -68,6 +68,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     incr gated_clocked
   }
 }
+# clock tree buffers behind a gate, likewise
+foreach cell [get_cells -filter "ref_name =~ BUF* || ref_name =~ INV*"] {
+  set pin [get_pins -of_objects $cell -filter "direction == input"]
+  lassign [clock_path [sta::sta_to_db_pin $pin]] buffers gates source
+  if {$source eq "clk" && $gates > 0} {
+    lassign [get_property $pin activity] density duty origin
+    if {$origin ne "vcd" && [incr gated_unannotated] <= 5} {
+      puts "POWER gated clock buffer without activity [get_full_name $pin] $origin"
+    }
+  }
+}
 puts "POWER registers $registers ungated $ungated gated_clocked $gated_clocked gated_unannotated $gated_unannotated"
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == output"] {
   lassign [get_property $pin activity] density duty origin
