@@ -1,23 +1,28 @@
 # Own checks that sign-off does not make: scan shift, idle power, SLVT share and clock tree.
-# Each check-* target runs a check on the latest database (or on CHECKS_NETLIST and CHECKS_SPEF,
-# the final netlist and SPEF that a sign-off run writes), and each test-* target shows that the
-# check fails on its bad inputs.
+# Each check-* target runs a check on the latest database of build/ifu, or on the final netlist,
+# database and SPEF of a sign-off run, and each test-* target shows that the check fails on its
+# bad inputs.
 
 SHELL := bash
 CHECKS_DIR ?= build/checks
 CHECKS_STAGES ?= final route cts place
 CHECKS_DB ?= $(firstword $(foreach stage,$(CHECKS_STAGES),$(wildcard build/ifu/$(stage).odb)) build/ifu/final.odb)
-CHECKS_NETLIST ?=
-CHECKS_SPEF ?=
+# CHECKS_SIGNOFF_OUT names the out folder of a whole sign-off run, whose final netlist, database and
+# SPEF the checks then read instead of build/ifu
+CHECKS_SIGNOFF_OUT ?=
+CHECKS_NETLIST ?= $(if $(CHECKS_SIGNOFF_OUT),$(CHECKS_SIGNOFF_OUT)/layout/final.v)
 CHECKS_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST),--odb $(CHECKS_DB))
 
 # idle power reads the final netlist with its typical SPEF, else a database with placement estimates
-CHECKS_TYPICAL_SPEF ?=
+CHECKS_TYPICAL_SPEF ?= $(if $(CHECKS_SIGNOFF_OUT),$(firstword $(foreach corner,typical typ tt TT,\
+  $(wildcard $(CHECKS_SIGNOFF_OUT)/parasitics/*$(corner)*.spef)) $(CHECKS_SIGNOFF_OUT)/parasitics/typical.spef))
 CHECKS_POWER_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST) --spef $(CHECKS_TYPICAL_SPEF),--odb $(CHECKS_DB))
 
 # the clock tree check needs a database with a tree
-CHECKS_TREE_DB ?= $(firstword $(foreach stage,final route cts,$(wildcard build/ifu/$(stage).odb)) build/ifu/cts.odb)
-CHECKS_SLOW_SPEF ?=
+CHECKS_TREE_DB ?= $(if $(CHECKS_SIGNOFF_OUT),$(CHECKS_SIGNOFF_OUT)/layout/final.odb,\
+  $(firstword $(foreach stage,final route cts,$(wildcard build/ifu/$(stage).odb)) build/ifu/cts.odb))
+CHECKS_SLOW_SPEF ?= $(if $(CHECKS_SIGNOFF_OUT),$(firstword $(foreach corner,slow ss SS,\
+  $(wildcard $(CHECKS_SIGNOFF_OUT)/parasitics/*$(corner)*.spef)) $(CHECKS_SIGNOFF_OUT)/parasitics/slow.spef))
 
 .PHONY: checks test-checks check-scan-shift test-scan-shift check-slvt-share test-slvt-share \
   check-clock-tree test-clock-tree check-idle-power test-idle-power

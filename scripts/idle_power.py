@@ -253,6 +253,7 @@ def main():
           + (" (estimate)" if estimate else "") + f", clock {clock}")
     print("  activity from the bench's runs on the netlist (Verilator, cell models from Liberty), "
           "dumped over each window")
+    print("  SRAM power, and the cell power that drives SRAM pins, rest on the typical-only SRAM model (estimates)")
     for period in arguments.periods:
         full, idle = results["workload", period], results["idle", period]
         for figures, window in ((full, windows["workload", period]), (idle, windows["idle", period])):
