@@ -54,6 +54,17 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - not run
      - 5,952 after scan swap
      - `place-1`_
+   * - grt-1
+     - e5030f6
+     - global route
+     - 1.136
+     - +0.061
+     - 0
+     - +0.015 (FF)
+     - 0
+     - not run
+     - 7,060 with clock tree and repair
+     - `cts-1 and grt-1`_
 
 synth-16 and synth-20
 =====================
@@ -110,3 +121,37 @@ The fabric strip above the banks came out at 9.1 um instead of the planned 14 um
 area (5,952 um2 after the scan swap) is below the plan's 7,000 um2 estimate, and the core follows the
 specification's 54% and 1.2 to 1. The fabric logic places partly east of the strip, next to the ``fab_``
 pins at the north-east.
+
+cts-1 and grt-1
+===============
+
+The clock tree and global route of place-1, at commit e5030f6, with repair at both corners after the SDC
+was read again on the built tree. Global routing finished with no overflow on any layer (M2 at 31% and M3
+at 36% of their adjusted capacity, build/ifu/logs/grt.log). Setup slack at SS with estimated parasitics was
++60.5 ps at 1.136 ns and +20.7 ps at 1.092 ns, and hold slack +23.7 ps at SS and +15.0 ps at FF, with no
+failing endpoint. The 1.092 ns worst path now runs from the internal port's grant register
+(``u_lm.fill_pair``) to a bank, the cycle-1 path that the plan expected to bind.
+
+The tree misses the plan. scripts/clock_tree_report.py on grt.odb (slow corner, estimated parasitics)::
+
+    register and SRAM clock pins        7794 pins, insertion mean  459.2, min  399.8, max  542.0 ps, skew 142.2 ps
+    clock gate clock pins                 30 pins, arrival mean  333.3, min  280.5, max  364.5 ps (planned at about 100 ps)
+    registers on port paths lie -28.0 to +27.8 ps from their mean
+    clock_tree_report: FAIL, mean insertion 459.2 ps against the plan's 300 ps
+
+The tree builder treats the clock gates as sinks of one large ungated tree, so the gates stand 280 to 365 ps
+down the tree instead of near its root, and every buffer above them toggles in idle. That is also the
+largest part of the idle power miss (see idle-1). The fix is a trunk of our own from the clock pin to the
+gates at the block centre, with the tree builder run only on the nets below the gates.
+
+idle-1
+======
+
+scripts/idle_power.py on cts.odb (TT libraries, estimated parasitics, macros by their typical-only model,
+so an estimate) gave idle standard-cell power of 4.62 mW against 20.57 mW at full load, 22.5% at
+1.136 ns, and 22.5% at 1.092 ns, against the specification's 15%. The idle figure splits into 1.88 mW of
+clock buffers above the gates, 0.37 mW in the descriptor read ports' output registers, whose gates the
+bench reopens in idle by changing the read index, about 1.1 mW of logic that toggles because the bench
+drives random addresses and data with valid low, and the flops that stay on the ungated clock (port
+queue payloads, the ingress buffer words, the register file's valid bits and hazard table, the thread
+table). The SLVT share of grt.odb is 0.37% (174 of 47,429 cells), within the plan's 10%.
