@@ -1,0 +1,77 @@
+# Sandgrouse-IFU
+
+Sandgrouse-IFU is the instruction fetch and descriptor pre-decode unit of one compute tile of a
+wafer-scale AI processor, with the tile's 32 KB local memory. It fetches RV32 bundles for eight
+hardware threads from a 4 KB two-way instruction cache, prefetches 128-bit tensor descriptors, checks
+each against the streams in flight and issues it to the datapath, and serves the datapath's two load
+ports and one store port from sixteen 256x64 SRAM banks. The block is built in ASAP7 as one flat level,
+`ifu` (top module `sandgrouse_ifu`), for 880 MHz, with a timing ECO to 915 MHz to follow on the routed
+database.
+
+![Layout after clock tree synthesis, run cts-1: banks in four columns on the west, cache ways at the north, logic in the east half](runs/layout.png)
+
+**Status: not signed off.** The RTL, testbench, model checks, constraints and the flow through
+detailed routing are in place, and the RTL passes the bench, coverage and mutant checks. The routed
+database still has 12 routing violations and a 6 ps hold miss at FF, the clock tree misses the plan's
+structure, and idle power is 22.5% of full load against the 15% target. The whole sign-off run on a
+routed GDS, RTL freeze and the 915 MHz ECO are still to come. The runs and their records are in
+`runs/`.
+
+## Targets and results
+
+Figures are from the runs named, on the commit named. Standard-cell power rests on the SRAMs'
+typical-only model and on estimated parasitics, so it is an estimate.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Fetch rate | at least 0.995 bundles a cycle | 1.000 | bench `test=workload`, 4662647 |
+| Descriptor rate | at least 0.495 a cycle | 0.500 | bench `test=workload`, 4662647 |
+| Load rate | at least 1.99 a cycle | 2.000 | bench `test=workload`, 4662647 |
+| Store rate | at least 0.995 a cycle | 1.000 | bench `test=workload`, 4662647 |
+| Bench runs | all pass | 11 of 11 | `signoff --only bench`, f71be93 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, 72715e5 |
+| Coverage | 90% of lines and branches | 100%, 100% | `signoff --only coverage`, 72715e5 |
+| Size | about 50,000 cells (at most 150,000 synthesized) | 37,684 logic cells synthesized, 51,692 placed with taps, tree and repair | synth-20, cts-1 |
+| Setup at 1.136 ns, SS | no negative slack | +60.9 ps after detailed route (estimated parasitics) | route-1, e5030f6 flow |
+| Setup at 1.092 ns, SS | reached by ECO | +20.7 ps at global route | grt-1, e5030f6 |
+| Hold, SS and FF | no negative slack | +13.1 ps at SS, -5.8 ps at FF after detailed route | route-1 |
+| Detailed route | no violation | 12 violations left | route-1 |
+| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.37% | grt-1, scripts/slvt_share.py |
+| Idle power | at most 15% of full load | 22.5% at 1.136 and 1.092 ns (estimate, clock tree database) | idle-1, scripts/idle_power.py |
+| Clock insertion | plan: about 300 ps at SS | 459 ps mean | grt-1, scripts/clock_tree_report.py |
+| Port register skew | within 30 ps of the mean | -28.0 to +27.8 ps | grt-1 |
+| Utilization | 54% at 1.2 to 1 | 53.9%, core 212.60 x 177.12 um | place-1 |
+| Static IR drop | within 2% | not yet measured | |
+| DRC, LVS, sign-off timing, power, IR | SIGNOFF PASS | whole sign-off run not yet complete | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog of the block, one module per file |
+| `tb/` | self-checking testbench (`ifu_tb`) |
+| `model/` | Python reference model, test case generator, Murphi models |
+| `tests/cases/` | test inputs and expected results made by `model/make_cases.py` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | flow settings and Tcl by stage, pin order (`flow/pins/ifu.pins`) |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `scripts/` | own checks that sign-off does not make |
+| `doc/` | plan, interface, design review, verification, model checking |
+| `runs/` | table of runs, run records, layout picture and report excerpts |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its asap7
+platform in `$FLOW_HOME`. The Murphi models need Debian's `rumur`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | what CI runs: lock, design and bench sign-off, mutants, flow through global placement, early sign-off, floorplan check |
+| `signoff run signoff/ifu.toml --only lock,design,bench` | the testbench on the RTL |
+| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow by stage, into `build/ifu/` |
+| `make cells` | synthesized cell count |
+| `make model` | the Murphi models (outside CI) |
+| `python3 scripts/reset_xcheck.py` | four-state reset check in Icarus |
