@@ -47,8 +47,6 @@ if {$step eq "global"} {
   report_design_area
 } else {
   detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -save_guide_updates -verbose 1
   # the database goes out before extraction, which drops the router's patches
   save_stage route

@@ -75,9 +75,9 @@ CONGESTION_ITERATIONS := 50
 DETAILED_ROUTE_ITERATIONS := 64
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# fill and GDS: every row filled, the cells' GDS merged into the stream of the final DEF; the
+# fill and GDS: every row filled with fillers of each Vt (the implant must match its neighbours), the cells' GDS merged into the stream of the final DEF; the
 # SRAM abstracts have no GDS and stay empty cells
-FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FILL_CELLS := $(foreach vt,$(REPAIR_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
 GDS_FILES := $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

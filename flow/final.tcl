@@ -1,0 +1,21 @@
+# Final database: filler cells in every row, supplies connected, database and DEF for the GDS.
+source flow/setup.tcl
+read_db $::env(BUILD_DIR)/route.odb
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+
+set block [ord::get_db_block]
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers
+  }
+}
+puts "final: $fillers filler cells placed"
+
+save_stage final
+write_def $::env(BUILD_DIR)/final.def
+write_verilog $::env(BUILD_DIR)/final.v
