@@ -12,6 +12,14 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# one tie cell for each constant pin
+# Synthesis maps every constant to one tie cell of each kind, and its buffered net breaks the
+# slew limit. Each pin gets a tie cell beside it.
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
+}
+
 # unit gates beside the trunk's end
 # The trunk ends east of bank column 3 at mid-height, below the cache ways. Each unit gate goes
 # there with the enable register that drives it, so that the enable path starts and ends early in
@@ -119,30 +127,40 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# each SRAM clock pin on the nearest leaf of its own gated clock
+# each SRAM clock pin on a buffer of its own at the leaf level
+# The buffer copies the nearest leaf buffer of the SRAM's own gated clock and shares its input, so
+# the SRAM is clocked with the registers around it, and it stands beside the pin for a sharp edge.
 foreach entry $macro_clocks {
   lassign $entry iterm name
-  set net [$block findNet $name]
+  set macro [$iterm getInst]
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best NULL
   set best_distance 0
-  foreach leaf [tree_leaves $net] {
+  foreach leaf [tree_leaves [$block findNet $name]] {
     foreach driver [$leaf getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$driver getAvgXY] - x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "NULL" || $distance < $best_distance} {
-          set best $leaf
+          set best [$driver getInst]
           set best_distance $distance
         }
       }
     }
   }
   if {$best eq "NULL"} {
-    error "no register leaf under $name for [[$iterm getInst] getName]"
+    error "no register leaf under $name for [$macro getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+  regsub -all {[^A-Za-z0-9_]+} [$macro getName] _ suffix
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$suffix]
+  set net [odb::dbNet_create $block clknet_sram_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from a copy of %s, %.1f um away" [$macro getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
 
