@@ -234,7 +234,10 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - this cycle's issue writes this entry
      - the entry's data flops (valid bits stay ungated)
 
-Clock insertion is planned at 300 ps at SS, with the gates at about 100 ps from the root. The skew target
+Clock insertion is planned at 300 ps at SS, with the gates at about 100 ps from the root. The first
+built tree (run grt-1) misses this: the tree builder took the clock gates as sinks of one ungated tree,
+so they stand 280 to 365 ps down it and the mean insertion at the registers is 459 ps. A trunk of our own
+from the clock pin to the gates, with the tree builder run only below the gates, is the planned fix. The skew target
 at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
 so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus
 the 8 ps uncertainty, paid for with delay cells in the bank channels.
@@ -246,6 +249,12 @@ Reset
 every unit leaves reset in the same cycle. While reset is asserted and until the units leave reset, every
 ready, valid and credit output is low. The block drives ``fab_link_rst_n``, a registered copy of its reset
 with the units' timing, so that the router's end of the configuration link resets with it.
+
+Timing across the hierarchy
+===========================
+
+The block is one flat level, so sign-off times it flat already, from the clock pin to every register
+and macro pin, and no separate flat timing run across a hierarchy is needed.
 
 Scan
 ====

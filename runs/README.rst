@@ -65,6 +65,17 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - not run
      - 7,060 with clock tree and repair
      - `cts-1 and grt-1`_
+   * - route-1
+     - 828497c
+     - detailed route, fill, GDS
+     - 1.136
+     - +0.043 (sign-off)
+     - 0
+     - +0.008 (FF, sign-off)
+     - 0
+     - 12
+     - 6,917
+     - `route-1 and signoff-1`_
 
 synth-16 and synth-20
 =====================
@@ -155,3 +166,59 @@ bench reopens in idle by changing the read index, about 1.1 mW of logic that tog
 drives random addresses and data with valid low, and the flops that stay on the ungated clock (port
 queue payloads, the ingress buffer words, the register file's valid bits and hazard table, the thread
 table). The SLVT share of grt.odb is 0.37% (174 of 47,429 cells), within the plan's 10%.
+
+route-1 and signoff-1
+=====================
+
+Detailed routing of grt-1 at commit 828497c ran 64 iterations in 94 minutes and stopped with 12
+violations, all M4 spacing where two stacked banks abut. Each is the upper bank's ``rdata[0]`` pin, 0.048 um
+above the lower bank's M4 obstruction, which no routing can clear, so the router spent half its time on
+them. The fix is a small gap between stacked banks in ``flow/macros.tcl``. Fill, the final database and the
+GDS followed (498,395 filler cells).
+
+The first whole sign-off run on that GDS (``make signoff``, at commit 828497c) ended in SIGNOFF FAIL with 24
+checks passed. Timing passed in both modes at every corner with extracted parasitics and 5% OCV. Bench,
+coverage, mutants, gate simulation on both netlists, equivalence, RTL against netlist, crossings, placement,
+macros, grid, power, IR drop, DRC and LVS passed. The failures were::
+
+    FAIL  structure    fail constant_output: 17 constant outputs not listed under [[allow]]
+    FAIL  electrical   fail slew/func/SS: 23 pins over; worst _64647_/A 0.4432 ns (at most 0.32)
+                       fail port_buffers: 29 ports meet logic with no buffer or pad between
+    FAIL  clocks       fail slew/func/TT: 106.92 ps (at most 60), u_lm.column[2].u_column.load1_bank[3]_reg/CLK; 34 of 7776 pins over
+    FAIL  routing      fail rules/Metal_Spacing/M4: 12 in .../routing/violations.txt
+    ERROR record       runs/signoff.csv has no row for ifu: run once with --record, and commit it
+
+The structure items are bits that the interface defines as 0 or ignores, now listed under ``[[allow]]``
+with that reason. The clock slew comes from hanging each SRAM clock pin on a register leaf net up to 64 um
+away, and the electrical slew from the single tie cell's long buffered net. Both fixes are committed
+(6d2530f) and not yet run through routing. The port buffers are not yet added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff-1)
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +42.5 / +187.1 / +266.7 ps
+   * - Hold slack, func, SS / TT / FF
+     - +26.9 / +16.2 / +7.7 ps
+   * - Power on the workload, all / macros
+     - 71.6 / 55.6 mW (estimate, typical-only SRAM model)
+   * - Static IR drop
+     - 0.50% (3.5 mV), fed from all 20 M9 pin shapes, so optimistic
+   * - Die
+     - 216.918 x 181.44 um, 39,358 um2
+   * - Core, utilization
+     - 212.598 x 177.12 um, 56.9% with taps, tree and repair
+   * - Placed cells, cell area
+     - 47,429, 6,917 um2
+   * - Wire length, vias
+     - 467,830 um, 539,233
+   * - DRC
+     - 0 markers outside the 16 rules that stock blocks also break (84 of 418 windows checked)
+
+Excerpt of build/ifu/reports/route_summary.txt (the flow's own extraction, 6 to 18 ps more pessimistic than
+sign-off's at FF)::
+
+    setup SS/FF: dp_ld1_addr[0] (input, 40% budget) -> u_lm.u_ld1.second_mask[1]_reg: +60.9 ps SS, +283.6 ps FF
+    hold SS/FF : dp_st_data[1] (input, min 0) -> u_lm.bank[0].u_bank.wdata[1]_reg: +13.1 ps SS, -5.8 ps FF (TNS -5.9 ps)

@@ -8,7 +8,7 @@ ports and one store port from sixteen 256x64 SRAM banks. The block is built in A
 `ifu` (top module `sandgrouse_ifu`), for 880 MHz, with a timing ECO to 915 MHz to follow on the routed
 database.
 
-![Layout after clock tree synthesis, run cts-1: banks in four columns on the west, cache ways at the north, logic in the east half](runs/layout.png)
+![Routed layout, run route-1: banks in four columns on the west, cache ways at the north, logic in the east half](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, model checks, constraints and the flow through
 detailed routing are in place, and the RTL passes the bench, coverage and mutant checks. The routed
