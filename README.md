@@ -10,11 +10,12 @@ database.
 
 ![Routed layout, run route-1: banks in four columns on the west, cache ways at the north, logic in the east half](runs/layout.png)
 
-**Status: not signed off.** The RTL, testbench, model checks, constraints and the flow through
-detailed routing are in place, and the RTL passes the bench, coverage and mutant checks. The routed
-database still has 12 routing violations and a 6 ps hold miss at FF, the clock tree misses the plan's
-structure, and idle power is 22.5% of full load against the 15% target. The whole sign-off run on a
-routed GDS, RTL freeze and the 915 MHz ECO are still to come. The runs and their records are in
+**Status: not signed off.** The RTL, testbench, model checks, constraints and the flow to a routed
+GDS are in place. The first whole sign-off run passed 24 checks, timing at every corner, DRC and LVS
+among them, and failed on 12 routing markers where stacked banks abut, clock-pin slew at the SRAM
+leaves, two electrical items and the missing record. The clock tree misses the plan's structure, and
+idle power is 22.5% of full load against the 15% target. Each miss stands in `signoff/pending` with its
+figure and cause. RTL freeze and the 915 MHz ECO are still to come. The runs and their records are in
 `runs/`.
 
 ## Targets and results
@@ -32,17 +33,19 @@ typical-only model and on estimated parasitics, so it is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, 72715e5 |
 | Coverage | 90% of lines and branches | 100%, 100% | `signoff --only coverage`, 72715e5 |
 | Size | about 50,000 cells (at most 150,000 synthesized) | 37,684 logic cells synthesized, 51,692 placed with taps, tree and repair | synth-20, cts-1 |
-| Setup at 1.136 ns, SS | no negative slack | +60.9 ps after detailed route (estimated parasitics) | route-1, e5030f6 flow |
+| Setup at 1.136 ns, SS, FF | no negative slack | +42.5 ps at SS, +266.7 ps at FF, extracted | signoff-1, 828497c |
 | Setup at 1.092 ns, SS | reached by ECO | +20.7 ps at global route | grt-1, e5030f6 |
-| Hold, SS and FF | no negative slack | +13.1 ps at SS, -5.8 ps at FF after detailed route | route-1 |
-| Detailed route | no violation | 12 violations left | route-1 |
+| Hold, SS and FF | no negative slack | +26.9 ps at SS, +7.7 ps at FF, extracted | signoff-1, 828497c |
+| Routing | no violation | 12 M4 spacing markers where stacked banks abut | route-1, signoff-1 |
 | SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.37% | grt-1, scripts/slvt_share.py |
 | Idle power | at most 15% of full load | 22.5% at 1.136 and 1.092 ns (estimate, clock tree database) | idle-1, scripts/idle_power.py |
 | Clock insertion | plan: about 300 ps at SS | 459 ps mean | grt-1, scripts/clock_tree_report.py |
 | Port register skew | within 30 ps of the mean | -28.0 to +27.8 ps | grt-1 |
 | Utilization | 54% at 1.2 to 1 | 53.9%, core 212.60 x 177.12 um | place-1 |
-| Static IR drop | within 2% | not yet measured | |
-| DRC, LVS, sign-off timing, power, IR | SIGNOFF PASS | whole sign-off run not yet complete | |
+| Static IR drop | within 2% | 0.50%, fed from all M9 pin shapes (optimistic) | signoff-1 |
+| DRC, LVS | clean | pass (DRC on 84 of 418 windows) | signoff-1 |
+| Power on the workload | reported | 71.6 mW, 55.6 mW of it in the SRAMs (estimate) | signoff-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; routing, clocks, electrical open | signoff-1 |
 
 ## Layout of the repository
 
