@@ -13,16 +13,20 @@ CHECKS_SIGNOFF_OUT ?=
 CHECKS_NETLIST ?= $(if $(CHECKS_SIGNOFF_OUT),$(CHECKS_SIGNOFF_OUT)/layout/final.v)
 CHECKS_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST),--odb $(CHECKS_DB))
 
-# idle power reads the final netlist with its typical SPEF, else a database with placement estimates
+# idle power reads the final netlist with its typical SPEF, else a database (extracted when routed)
+# (a routed stage of build/ifu has one SPEF beside it, since ASAP7 has one set of extraction rules)
 CHECKS_TYPICAL_SPEF ?= $(strip $(if $(CHECKS_SIGNOFF_OUT),$(firstword $(foreach corner,typical typ tt TT,\
-  $(wildcard $(CHECKS_SIGNOFF_OUT)/parasitics/*$(corner)*.spef)) $(CHECKS_SIGNOFF_OUT)/parasitics/typical.spef)))
-CHECKS_POWER_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST) --spef $(CHECKS_TYPICAL_SPEF),--odb $(CHECKS_DB))
+  $(wildcard $(CHECKS_SIGNOFF_OUT)/parasitics/*$(corner)*.spef)) $(CHECKS_SIGNOFF_OUT)/parasitics/typical.spef),\
+  $(wildcard $(basename $(CHECKS_DB)).spef)))
+CHECKS_POWER_SOURCE = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST),--odb $(CHECKS_DB)) \
+  $(if $(CHECKS_TYPICAL_SPEF),--spef $(CHECKS_TYPICAL_SPEF))
 
 # the clock tree check needs a database with a tree
 CHECKS_TREE_DB ?= $(strip $(if $(CHECKS_SIGNOFF_OUT),$(CHECKS_SIGNOFF_OUT)/layout/final.odb,\
   $(firstword $(foreach stage,final route cts,$(wildcard build/ifu/$(stage).odb)) build/ifu/cts.odb)))
 CHECKS_SLOW_SPEF ?= $(strip $(if $(CHECKS_SIGNOFF_OUT),$(firstword $(foreach corner,slow ss SS,\
-  $(wildcard $(CHECKS_SIGNOFF_OUT)/parasitics/*$(corner)*.spef)) $(CHECKS_SIGNOFF_OUT)/parasitics/slow.spef)))
+  $(wildcard $(CHECKS_SIGNOFF_OUT)/parasitics/*$(corner)*.spef)) $(CHECKS_SIGNOFF_OUT)/parasitics/slow.spef),\
+  $(wildcard $(basename $(CHECKS_TREE_DB)).spef)))
 
 .PHONY: checks test-checks check-scan-shift test-scan-shift check-slvt-share test-slvt-share \
   check-clock-tree test-clock-tree check-idle-power test-idle-power

@@ -34,8 +34,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   puts "CLOCK parasitics from $::env(CLOCK_SPEF)"
 } elseif {$routed} {
+  # read back as SPEF, as for idle power, where the extractor's own loads came out low
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_OUT)].spef
+  write_spef $spef
+  read_spef $spef
   puts "CLOCK parasitics extracted from the routed wires"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -202,9 +202,10 @@ def unit_power(report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--odb", help="database whose netlist is simulated, with parasitics estimated from placement")
+    source.add_argument("--odb", help="database whose netlist is simulated")
     source.add_argument("--netlist", help="final netlist of sandgrouse_ifu (with --spef)")
-    parser.add_argument("--spef", help="typical-corner SPEF of the final netlist")
+    parser.add_argument("--spef", help="typical-corner SPEF; without it a routed database is extracted and "
+                                       "a placed one estimated from placement")
     parser.add_argument("--periods", nargs="+", default=list(PERIODS_NS))
     parser.add_argument("--scope", help="the dut's scope in the dumps, as read_vcd takes it (default: ifu_tb/dut)")
     parser.add_argument("--work", default="build/checks/power")
@@ -216,6 +217,8 @@ def main():
     failures = []
     results = {}
     try:
+        if arguments.spef and not Path(arguments.spef).is_file():
+            raise PowerError(f"{arguments.spef} is missing")
         if arguments.odb:
             if not Path(arguments.odb).is_file():
                 raise PowerError(f"{arguments.odb} is missing")
@@ -223,10 +226,12 @@ def main():
             netlist.write_netlist(Path(arguments.odb).resolve(), path)
             source = {"odb": str(Path(arguments.odb).resolve())}
         else:
-            if not arguments.spef or not Path(arguments.spef).is_file():
-                raise PowerError("a final netlist needs its typical SPEF (--spef)")
+            if not arguments.spef:
+                raise PowerError("a netlist needs its typical SPEF (--spef)")
             path = Path(arguments.netlist).resolve()
-            source = {"netlist": str(path), "spef": str(Path(arguments.spef).resolve())}
+            source = {"netlist": str(path)}
+        if arguments.spef:
+            source["spef"] = str(Path(arguments.spef).resolve())
         design = netlist.Netlist(path)
         clock_loads = [design.instances[instance][0] for instance, _ in design.loads.get("clk", [])]
         source["tree"] = any(re.match(r"^(BUF|INV|CKINV)", master) for master in clock_loads)
@@ -246,8 +251,8 @@ def main():
         print(f"idle_power: FAIL ({time.time() - start:.0f} s)")
         sys.exit(1)
 
-    estimate = "odb" in source
     first = next(iter(results.values()))
+    estimate = "estimated" in first["parasitics"]
     clock = "propagated through its tree" if source["tree"] else "ideal, no tree yet (estimate)"
     print(f"idle_power: {path.name}, TT libraries, parasitics {first['parasitics']}"
           + (" (estimate)" if estimate else "") + f", clock {clock}")

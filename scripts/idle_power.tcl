@@ -33,9 +33,26 @@ if {$::env(POWER_TREE)} {
   set_propagated_clock [all_clocks]
 }
 
+# parasitics: the given SPEF, else extraction of a routed database, else placement estimates
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "POWER parasitics from [file tail $::env(POWER_SPEF)]"
+} elseif {$routed} {
+  # The extraction is written and read back as SPEF. Used straight from the extractor, it gave
+  # half the switching power of its own SPEF on the routed database, which is what sign-off reads.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(POWER_INSTANCES)].spef
+  write_spef $spef
+  read_spef $spef
+  puts "POWER parasitics extracted from the routed wires"
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
