@@ -76,6 +76,17 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - 12
      - 6,917
      - `route-1 and signoff-1`_
+   * - signoff-2
+     - c80fb00
+     - whole sign-off of route-1
+     - 1.136
+     - +0.043
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 12
+     - 6,917
+     - `signoff-2`_
 
 synth-16 and synth-20
 =====================
@@ -222,3 +233,14 @@ sign-off's at FF)::
 
     setup SS/FF: dp_ld1_addr[0] (input, 40% budget) -> u_lm.u_ld1.second_mask[1]_reg: +60.9 ps SS, +283.6 ps FF
     hold SS/FF : dp_st_data[1] (input, min 0) -> u_lm.bank[0].u_bank.wdata[1]_reg: +13.1 ps SS, -5.8 ps FF (TNS -5.9 ps)
+
+signoff-2
+=========
+
+The whole sign-off of route-1's database again, at commit c80fb00, with the port bits that the interface
+fixes at 0 or ignores listed under ``[[allow]]``, and with ``--record``, which wrote runs/signoff.csv::
+
+    SIGNOFF FAIL ifu (not signed off): 25 passed; failed: routing, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Structure now passes, and the failures left are those of signoff-1, each listed in signoff/pending. The
+figures are those of signoff-1.
