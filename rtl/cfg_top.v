@@ -1,8 +1,10 @@
 // Configuration link, packet decoder and the configuration registers.
-// The link stage (ingress buffer, both credit counters, the credit and egress
-// output registers) runs on the ungated clock. The decoder and registers run
-// on the cfg gated clock, which stays on while cfg_link_busy is high, and take
-// a word from the buffer only in a cycle in which that clock has an edge.
+// The link state (ingress pointers, both credit counters, the credit and egress
+// valid output registers) runs on the ungated clock. The ingress words and the
+// egress data register have activity gates opened by their own write. The
+// decoder and registers run on the cfg gated clock, which stays on while
+// cfg_link_busy is high, and take a word from the buffer only in a cycle in
+// which that clock has an edge.
 module cfg_top #(
   parameter DESC_ENTRIES = 16
 ) (
@@ -10,6 +12,7 @@ module cfg_top #(
   input  wire            cfg_gclk,
   input  wire            cfg_clock_on,
   input  wire            rst_n,
+  input  wire            scan_en,
 
   input  wire            fab_in_valid,
   input  wire [31:0]     fab_in_data,
@@ -64,9 +67,17 @@ module cfg_top #(
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : in_slot
-      always @(posedge clk) begin
-        if (fab_in_valid & (in_write_ptr[1:0] == slot))
-          in_words[32*slot +: 32] <= fab_in_data;
+      wire slot_clk;
+
+      ifu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (fab_in_valid & (in_write_ptr[1:0] == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        in_words[32*slot +: 32] <= fab_in_data;
       end
     end
   endgenerate
@@ -111,10 +122,20 @@ module cfg_top #(
     end
   end
 
-  always @(posedge clk) begin
-    if (send & reply_header)
+  // egress data gate
+  wire out_data_clk;
+
+  ifu_clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  always @(posedge out_data_clk) begin
+    if (reply_header)
       fab_out_data <= {OP_REPLY, reply_tag, 12'd0, cfg_rd_addr};
-    else if (send)
+    else
       fab_out_data <= read_data;
   end
 

@@ -125,6 +125,18 @@ module drf_top #(
 
   wire fill_meets_candidate = (fill_write | candidate_write) & (fill_first <= candidate_last) & (candidate_first <= dpf_fill_last);
 
+  // The matrix changes only while a slot fills or an entry is written, so it has its own
+  // activity gate. Its enable ends the hazard loop at a gate, as the entry gates do.
+  wire issue;
+  wire matrix_clk;
+
+  ifu_clock_gate u_matrix_gate (
+    .clk         (clk),
+    .enable      (|dpf_slot_fill | issue),
+    .test_enable (scan_en),
+    .gated_clk   (matrix_clk)
+  );
+
   // Hazard matrix, one bit per slot and entry, set when their word ranges overlap and one of
   // them writes. A slot's row is computed as the slot fills and an entry's column as the entry
   // is written, so the check itself only selects the candidate's row of valid entries.
@@ -151,7 +163,7 @@ module drf_top #(
 
       assign slot_meets_candidate[s] = (dpf_slot_write[s] | candidate_write) & (first <= candidate_last) & (candidate_first <= last);
 
-      always @(posedge clk) begin
+      always @(posedge matrix_clk) begin
         for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
           if (dpf_slot_fill[s])
             meets[i] <= entry_write[i] ? fill_meets_candidate : fill_meets_entry[i];
@@ -176,7 +188,7 @@ module drf_top #(
 
   // issue decision, blocked in reset so that no entry is written in its first cycle
   reg  [DESC_ENTRIES-1:0] lowest_free;
-  wire                    issue = candidate_ready & ~hazard & reservation_allows & issue_ready & rst_n;
+  assign issue = candidate_ready & ~hazard & reservation_allows & issue_ready & rst_n;
 
   assign entry_write = lowest_free & {DESC_ENTRIES{issue}};
   assign drf_slot_take = candidate & {8{issue}};
@@ -282,6 +294,16 @@ module drf_top #(
     end
   end
 
+  // per-thread entry counts, clocked only by an issue, a retire or reset
+  wire count_clk;
+
+  ifu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (issue | released | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   genvar t;
   generate
     for (t = 0; t < 8; t = t + 1) begin : thread
@@ -290,7 +312,7 @@ module drf_top #(
       reg        one_held;
       wire [4:0] held_kept = held - {4'd0, release_thread[t]};
 
-      always @(posedge clk) begin
+      always @(posedge count_clk) begin
         if (!rst_n) begin
           held <= 5'd0;
           none_held <= 1'b1;

@@ -8,6 +8,7 @@ module lm_port_queue #(
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
+  input  wire                     scan_en,
 
   input  wire                     req_valid,
   input  wire [3:0]               req_bank,
@@ -78,32 +79,57 @@ module lm_port_queue #(
   assign live_bank[15:0] = grant ? (second_bank & {16{valid[1]}}) : (first_bank & {16{valid[0]}});
   assign live_bank[31:16] = second_bank & {16{remain_second}};
 
+  // Bank and payload of each entry sit behind an activity gate that opens only for a write, so a
+  // quiet port clocks only its valid, mask and ready flops. The enable includes req_valid from the
+  // pin, the same path that selected the load before, and is timed as a gating check.
+  wire first_clk;
+  wire second_clk;
+
+  ifu_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (take_first | move_up),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  ifu_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (take_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
   // entries
-  always @(posedge clk) begin
+  always @(posedge first_clk) begin
     if (take_first) begin
       first_bank <= request_bank;
       first_payload <= req_payload;
-      first_mask <= request_mask;
-    end
-    else if (move_up) begin
-      first_bank <= second_bank;
-      first_payload <= second_payload;
-      first_mask <= second_mask_moved;
     end
     else begin
-      first_mask <= first_mask_moved;
+      first_bank <= second_bank;
+      first_payload <= second_payload;
     end
   end
 
+  always @(posedge second_clk) begin
+    second_bank <= request_bank;
+    second_payload <= req_payload;
+  end
+
   always @(posedge clk) begin
-    if (take_second) begin
-      second_bank <= request_bank;
-      second_payload <= req_payload;
+    if (take_first)
+      first_mask <= request_mask;
+    else if (move_up)
+      first_mask <= second_mask_moved;
+    else
+      first_mask <= first_mask_moved;
+  end
+
+  always @(posedge clk) begin
+    if (take_second)
       second_mask <= request_mask;
-    end
-    else begin
+    else
       second_mask <= second_mask_moved;
-    end
   end
 
   // A full queue has room in the next cycle only when its head then issues, which it does

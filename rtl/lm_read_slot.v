@@ -2,6 +2,7 @@
 module lm_read_slot (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        req_valid,
   input  wire [14:4] req_addr,
@@ -32,13 +33,20 @@ module lm_read_slot (
     end
   end
 
-  // request with pair decode
-  always @(posedge clk) begin
-    if (take) begin
-      row <= req_addr[14:7];
-      pair <= 8'd1 << req_addr[6:4];
-      tag <= req_tag;
-    end
+  // request with pair decode, behind its own activity gate
+  wire request_clk;
+
+  ifu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    row <= req_addr[14:7];
+    pair <= 8'd1 << req_addr[6:4];
+    tag <= req_tag;
   end
 
   // column of the queued pair

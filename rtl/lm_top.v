@@ -66,6 +66,7 @@ module lm_top (
   lm_port_queue #(.PAYLOAD_WIDTH(8)) u_ld0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .req_valid       (dp_ld0_valid),
     .req_bank        (dp_ld0_addr[3:0]),
     .req_payload     (dp_ld0_addr[11:4]),
@@ -85,6 +86,7 @@ module lm_top (
   lm_port_queue #(.PAYLOAD_WIDTH(8)) u_ld1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .req_valid       (dp_ld1_valid),
     .req_bank        (dp_ld1_addr[3:0]),
     .req_payload     (dp_ld1_addr[11:4]),
@@ -104,6 +106,7 @@ module lm_top (
   lm_port_queue #(.PAYLOAD_WIDTH(72)) u_st (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .req_valid       (dp_st_valid),
     .req_bank        (dp_st_addr[3:0]),
     .req_payload     ({dp_st_data, dp_st_addr[11:4]}),
@@ -138,6 +141,7 @@ module lm_top (
   lm_read_slot u_fill (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req_valid      (fill_req_valid),
     .req_addr       (fill_req_addr),
     .req_tag        (fill_req_tag),
@@ -153,6 +157,7 @@ module lm_top (
   lm_read_slot u_prefetch (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req_valid      (pf_req_valid),
     .req_addr       (pf_req_addr),
     .req_tag        (pf_req_tag),

@@ -292,6 +292,7 @@ module sandgrouse_ifu #(
   thr_top u_thr (
     .clk                  (clk),
     .rst_n                (rst_thr_n),
+    .scan_en              (scan_en),
     .dec_redirect_valid   (dec_redirect_valid),
     .dec_redirect_thread  (dec_redirect_thread),
     .dec_redirect_pc      (dec_redirect_pc[14:2]),
@@ -324,6 +325,7 @@ module sandgrouse_ifu #(
     .cfg_gclk          (cfg_gclk),
     .cfg_clock_on      (cfg_clock_on),
     .rst_n             (rst_cfg_n),
+    .scan_en           (scan_en),
     .fab_in_valid      (fab_in_valid),
     .fab_in_data       (fab_in_data),
     .fab_in_credit     (fab_in_credit),

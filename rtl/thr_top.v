@@ -5,6 +5,7 @@
 module thr_top (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         dec_redirect_valid,
   input  wire [2:0]   dec_redirect_thread,
@@ -76,6 +77,17 @@ module thr_top (
   wire       wr_start = cfg_wr_data[0] & ~cfg_wr_data[1];
   wire       wr_halt = cfg_wr_data[1];
 
+  // Wait channels, fault codes and the registered redirect and start change only on a
+  // redirect, a descriptor error or a register write, so they share one activity gate.
+  wire event_clk;
+
+  ifu_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (~rst_n | redir_valid | dpf_fault_valid | cfg_wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
   // per-thread next state
   genvar t;
   generate
@@ -126,7 +138,7 @@ module thr_top (
       assign fault_next[t] = fault_d;
 
       // fault code and wait channel
-      always @(posedge clk) begin
+      always @(posedge event_clk) begin
         if (!rst_n)
           fault_code[2*t +: 2] <= 2'd0;
         else if (fault_hit)
@@ -135,7 +147,7 @@ module thr_top (
           fault_code[2*t +: 2] <= 2'd0;
       end
 
-      always @(posedge clk) begin
+      always @(posedge event_clk) begin
         if (!rst_n)
           wait_channel[5*t +: 5] <= 5'd0;
         else if (redir_hit[t] & (redir_op == OP_WAIT))
@@ -174,7 +186,7 @@ module thr_top (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge event_clk) begin
     thr_redir_thread <= redir_thread;
     thr_redir_pc <= redir_pc;
     thr_start_thread <= wr_thread;

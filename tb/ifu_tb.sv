@@ -292,6 +292,13 @@ module ifu_tb;
     end
   endfunction
 
+  function automatic void hold_buses(bit hold);
+    u_memory.hold_buses = hold;
+    u_link.hold_buses = hold;
+    u_issue.hold_buses = hold;
+    u_fetch.hold_buses = hold;
+  endfunction
+
   task automatic mark(int which, logic [31:0] fetch_least, logic [31:0] desc_least, logic [31:0] load_least,
                       logic [31:0] store_least);
     longint length;
@@ -317,8 +324,14 @@ module ifu_tb;
         check_rate("load_rate", u_memory.loads_taken - window_loads, length, load_least);
         check_rate("store_rate", u_memory.stores_taken - window_stores, length, store_least);
       end
-      2: $display("FIGURE idle_start_ns %0.3f", $realtime);
-      default: $display("FIGURE idle_end_ns %0.3f", $realtime);
+      2: begin
+        hold_buses(1);
+        $display("FIGURE idle_start_ns %0.3f", $realtime);
+      end
+      default: begin
+        hold_buses(0);
+        $display("FIGURE idle_end_ns %0.3f", $realtime);
+      end
     endcase
   endtask
 

@@ -35,6 +35,7 @@ module ifu_tb_fetch (
   } redirect_t;
 
   int          mode [THREADS];
+  bit          hold_buses;
   logic [14:0] next_pc [THREADS];
   longint      stop_deadline [THREADS];
   int          wait_channel [THREADS];
@@ -316,6 +317,8 @@ module ifu_tb_fetch (
       dec_redirect_channel = 5'(item.channel);
       apply(item, at);
       redirects_driven++;
+    end else if (hold_buses) begin
+      dec_redirect_valid = 0;
     end else begin
       dec_redirect_valid = 0;
       dec_redirect_thread = 3'(random64());

@@ -36,6 +36,7 @@ module ifu_tb_issue (
   bit           content_known [INDEXES];
 
   int     ready_mode;
+  bit     hold_buses;
   int     ready_percent;
   bit     ready_history [3];
   int     retire_mode;
@@ -395,7 +396,7 @@ module ifu_tb_issue (
       end
     end else begin
       dp_retire_valid = 0;
-      dp_retire_index = 5'(random64());
+      if (!hold_buses) dp_retire_index = 5'(random64());
     end
   endfunction
 
@@ -426,8 +427,10 @@ module ifu_tb_issue (
     ready_history[0] = ready;
     dp_issue_ready = ready;
 
-    read_index[0] = random_below(24);
-    read_index[1] = random_below(2) == 0 ? random_below(entries) : random_below(32);
+    if (!hold_buses) begin
+      read_index[0] = random_below(24);
+      read_index[1] = random_below(2) == 0 ? random_below(entries) : random_below(32);
+    end
     if (live) begin
       check_reads();
       if (dp_issue_valid) begin

@@ -29,6 +29,7 @@ module ifu_tb_link (
   bit          up;
   int          drain_mode;
   int          drain_interval;
+  bit          hold_buses;
   longint      last_drain;
   bit          data_next;
   bit          poll_done;
@@ -178,7 +179,7 @@ module ifu_tb_link (
       if (item.read) replies.push_back(item);
     end else begin
       fab_in_valid = 0;
-      fab_in_data = 32'(random64());
+      if (!hold_buses) fab_in_data = 32'(random64());
     end
   endfunction
 

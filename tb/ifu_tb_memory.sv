@@ -59,6 +59,7 @@ module ifu_tb_memory (
   longint port_issue [3];
   longint bank_issue [16];
   bit     ready_synced [3];
+  bit     hold_buses;
   longint phase_start;
   longint loads_taken;
   longint stores_taken;
@@ -336,10 +337,10 @@ module ifu_tb_memory (
     dp_ld0_valid = valid[0];
     dp_ld1_valid = valid[1];
     dp_st_valid = valid[2];
-    dp_ld0_addr = valid[0] ? head(0).address : 12'(random64());
-    dp_ld1_addr = valid[1] ? head(1).address : 12'(random64());
-    dp_st_addr = valid[2] ? head(2).address : 12'(random64());
-    dp_st_data = valid[2] ? head(2).data : random64();
+    if (valid[0] || !hold_buses) dp_ld0_addr = valid[0] ? head(0).address : 12'(random64());
+    if (valid[1] || !hold_buses) dp_ld1_addr = valid[1] ? head(1).address : 12'(random64());
+    if (valid[2] || !hold_buses) dp_st_addr = valid[2] ? head(2).address : 12'(random64());
+    if (valid[2] || !hold_buses) dp_st_data = valid[2] ? head(2).data : random64();
   endfunction
 
   function automatic void step();
