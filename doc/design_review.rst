@@ -92,6 +92,30 @@ the plan and the interface, and the test or run that covers it. No requirement w
        fed over the M9 block pins.
      - sign-off ``ir`` check, with the figure recorded in the runs
 
+The plan was reviewed again after the first idle power measurement, since its fix adds clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - On the clock tree database, idle standard-cell power was 4.62 mW against 20.57 mW at full load,
+       22.5%. The bench drove random addresses, data and read indices with valid low, which reopened the
+       read ports' gates and toggled input logic (1.9 mW), and 954 flops (store queue payload, ingress
+       words, hazard table) stayed on the ungated clock with their part of the tree (2.7 mW).
+     - high
+     - The idle definition states that the neighbours are quiet and hold their buses. Activity gates cover
+       the port queue payloads, the internal read slots, the ingress words, the register file tables and
+       the thread events, leaving 230 ungated flops. R7 still holds, since the link's pointers, credit
+       counters and credit output stay ungated. The study on a clock tree database gave 5.4% at both
+       clocks (estimate).
+     - own idle power script, bench run ``test=idle`` (credits during idle), gating checks in sign-off timing
+
 Cases that held in the review: 54% utilization gives a 218 x 182 um core that holds the bank columns,
 channels and top strip; the 645 east-edge pins fit about 182 um; the SRAM read stage is about 420 ps and
 the cross-column return about 400 ps at SS; SRAM input hold is met with the planned delay cells.

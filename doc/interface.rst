@@ -8,7 +8,8 @@ model. All signals are synchronous to the rising edge of ``clk``. "Cycle t" is t
 that ends with rising edge t, and a signal "sampled in cycle t" is taken at the end of that cycle.
 Every input is registered before it reaches logic, and every output comes straight from a
 register. There are two exceptions. The redirect kill path is described under `Fetch`_, and the memory
-ports' request queues compare the bank of a request with the queued ones as it is taken.
+ports' request queues compare the bank of a request with the queued ones as it is taken. A port's valid
+also opens the clock gate of the register that takes its data.
 
 Ports
 =====
@@ -632,6 +633,13 @@ Idle
 ====
 
 The block is idle when every thread waits on a fabric channel, every descriptor list and slot is empty and
-no configuration packet is under way. The clock keeps running. Only the thread state, the fabric link state,
-the memory port queues, the reset registers and the clock-gate enable registers are then clocked. Credits
-returned by the router during idle are counted, and a read packet that arrives ends the idle period.
+no configuration packet is under way. The clock keeps running. The neighbours are quiet then too. The
+datapath presents no load or store, reads no new register file entry and retires none, the decoder sends
+no redirect, and the router sends no word, though it may return credits. Each keeps the last value on its
+address, data and index ports.
+
+In idle only the control state stays clocked: the thread states, the fabric link's pointers and credit
+counters and its credit output register, the valid, age and ready bits of the memory port queues, the
+register file's valid bits, the registered inputs, the reset registers and the clock-gate enable registers.
+Credits returned by the router during idle are counted, and a read packet that arrives ends the idle
+period.

@@ -233,6 +233,34 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - activity
      - this cycle's issue writes this entry
      - the entry's data flops (valid bits stay ungated)
+   * - register file read port
+     - activity
+     - the index changes, or an issue writes an entry
+     - the port's 128-bit output register
+   * - memory port queue entry
+     - activity
+     - the entry takes a request, or the head takes the second entry
+     - the entry's bank and payload (valid, age mask and ready stay ungated)
+   * - internal read slot
+     - activity
+     - the slot takes a request
+     - the slot's address and tag
+   * - ingress word
+     - activity
+     - the word's own write
+     - one of the four ingress buffer words (pointers and credit counters stay ungated)
+   * - register file tables
+     - activity
+     - a slot fills, an entry is written or retired
+     - the slot-by-entry hazard table and the per-thread entry counts
+   * - thread events
+     - activity
+     - a redirect, start, wait or fault is taken
+     - wait channels, fault codes and the registered redirect and start outputs
+
+The activity gates of the port queues and of the ingress words take their enable from the port's valid
+pin, the same signal that already chose when those registers load. This is timed as a clock gating check
+within the port's input budget, as the other activity gates are.
 
 Clock insertion is planned at 300 ps at SS, with the gates at about 100 ps from the root. The first
 built tree (run grt-1) misses this: the tree builder took the clock gates as sinks of one ungated tree,

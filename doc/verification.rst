@@ -76,8 +76,10 @@ Runs
    * - ``idle``
      - All threads wait on low channels with empty lists. The router holds four reply words, so the block's
        egress credits are spent, and returns them one by one in the idle window. A status read then gets its
-       reply, and raising one channel wakes its thread at the resume address.
-     - R7
+       reply, and raising one channel wakes its thread at the resume address. Between the idle marks every
+       agent holds its address, data and index ports at their last value, as the interface's Idle section
+       says the neighbours do, while the router still returns credits.
+     - R7, R11
      -
    * - ``config``
      - Reset value of every register and of unmapped addresses, read and write of every field, writes to
