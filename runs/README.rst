@@ -244,3 +244,36 @@ fixes at 0 or ignores listed under ``[[allow]]``, and with ``--record``, which w
 
 Structure now passes, and the failures left are those of signoff-1, each listed in signoff/pending. The
 figures are those of signoff-1.
+
+idle-2
+======
+
+A study run of the RTL of commit b4357d1, which adds activity gates on the wide registers that hold in
+idle and keeps the bench's buses quiet in the idle window, taken by the same flow through the clock tree
+on 4 threads into a build folder of its own. scripts/idle_power.py on that clock tree database (TT
+libraries, estimated parasitics, typical-only SRAM model, so an estimate) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Idle / full load at 1.136 ns
+     - Ratio (the same at 1.092 ns)
+   * - idle-1, RTL of 20f19f7, committed bench
+     - 4.623 / 20.573 mW
+     - 22.5%
+   * - quiet bench alone, same database
+     - 2.723 / 20.573 mW
+     - 13.2%
+   * - activity gates alone, committed bench
+     - 3.146 / 19.911 mW
+     - 15.8%
+   * - both, b4357d1
+     - 1.082 / 19.911 mW
+     - 5.4%
+
+Ungated flops fell from 954 to 230 and the ungated part of the tree from 1.61 to 0.76 mW. What is left in
+idle is the tree that feeds the 46 clock gates (0.30 mW), delay buffers from level balancing (0.22 mW) and
+the clock pins of the 230 ungated flops (0.25 mW). Setup slack after the tree was +44.4 ps at 1.136 ns and
++18.0 ps at 1.092 ns, and the worst new gating check had 173 ps of slack at 1.092 ns. The study was not
+routed, so the routed figures in this folder are still those of the earlier RTL.
