@@ -151,9 +151,16 @@ $(STAMPS)/gds-$(GDS_HASH): | $(STAMPS)/final-$(FINAL_HASH)
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(STREAM_SCRIPT))
 	@! grep -E "ERROR" $(BUILD_DIR)/logs/gds.log || { echo "gds: the stream has errors"; exit 1; }
 
-# The whole sign-off of the routed database. It runs for hours.
+# The whole sign-off of the routed database, then the project's own checks on it. It runs for hours.
+# Every part runs, and the target fails if any of them failed.
 signoff: gds
-	signoff run signoff/ifu.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff
+	@failed=""; \
+	signoff run signoff/ifu.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
+	python3 scripts/reset_xcheck.py || failed="$$failed reset_xcheck"; \
+	bash scripts/bench_entries.sh || failed="$$failed bench_entries"; \
+	$(MAKE) checks CHECKS_STAGES=final || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 # synthesized cell count, without the macros
 cells: synth
@@ -195,3 +202,6 @@ clean:
 
 # model checks, kept beside the models
 -include model/model.mk
+
+# the project's own checks on the built database
+include scripts/checks.mk

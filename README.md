@@ -78,4 +78,8 @@ platform in `$FLOW_HOME`. The Murphi models need Debian's `rumur`.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow by stage, into `build/ifu/` |
 | `make cells` | synthesized cell count |
 | `make model` | the Murphi models (outside CI) |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock tree, global and detailed route, fill and GDS |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off into `build/ifu/signoff`, then the own checks |
+| `make checks`, `make test-checks` | own checks (scan shift, SLVT share, clock tree, idle power), and each against its bad inputs |
 | `python3 scripts/reset_xcheck.py` | four-state reset check in Icarus |
+| `bash scripts/bench_entries.sh` | the entry-dependent bench runs at 12 and 20 register file entries |
