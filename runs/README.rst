@@ -248,7 +248,7 @@ figures are those of signoff-1.
 idle-2
 ======
 
-A study run of the RTL of commit b4357d1, which adds activity gates on the wide registers that hold in
+A study run of the RTL of commit c1916ff, which adds activity gates on the wide registers that hold in
 idle and keeps the bench's buses quiet in the idle window, taken by the same flow through the clock tree
 on 4 threads into a build folder of its own. scripts/idle_power.py on that clock tree database (TT
 libraries, estimated parasitics, typical-only SRAM model, so an estimate) gave:
@@ -268,7 +268,7 @@ libraries, estimated parasitics, typical-only SRAM model, so an estimate) gave:
    * - activity gates alone, committed bench
      - 3.146 / 19.911 mW
      - 15.8%
-   * - both, b4357d1
+   * - both, c1916ff
      - 1.082 / 19.911 mW
      - 5.4%
 

@@ -39,7 +39,7 @@ typical-only model and on estimated parasitics, so it is an estimate.
 | Hold, SS and FF | no negative slack | +26.9 ps at SS, +7.7 ps at FF, extracted | signoff-1, 828497c |
 | Routing | no violation | 12 M4 spacing markers where stacked banks abut | route-1, signoff-1 |
 | SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.37% | grt-1, scripts/slvt_share.py |
-| Idle power | at most 15% of full load | 22.5% at both clocks on the routed run's RTL; 5.4% at both clocks with the gates of b4357d1 (estimates on clock tree databases) | idle-1, idle-2, scripts/idle_power.py |
+| Idle power | at most 15% of full load | 22.5% at both clocks on the routed run's RTL; 5.4% at both clocks with the gates of c1916ff (estimates on clock tree databases) | idle-1, idle-2, scripts/idle_power.py |
 | Clock insertion | plan: about 300 ps at SS | 459 ps mean | grt-1, scripts/clock_tree_report.py |
 | Port register skew | within 30 ps of the mean | -28.0 to +27.8 ps | grt-1 |
 | Utilization | 54% at 1.2 to 1 | 53.9%, core 212.60 x 177.12 um | place-1 |
