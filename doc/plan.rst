@@ -178,7 +178,10 @@ mirrored so that their pins face east. Each channel is about 20 um wide and hold
 its hold delay cells and the column return registers. The west half is then 4 x 16.72 + 2 x 20 = 107 um
 wide. Four banks stand 168 um tall, which leaves a strip at the top of the core for the fabric
 ingress, egress and configuration logic under the ``fab_`` pins. It was planned at 14 um and is 9.1 um
-with the measured core, so part of that logic places east of the strip, where the ``fab_`` pins end.
+with the measured core of run place-1, and 8.0 um once the stacked banks stand 0.29 um apart (six M4
+pitches, so that the upper bank's lowest pin keeps its spacing to the lower bank) and the gated RTL's
+slightly smaller area sets the core. Part of the fabric logic therefore places east of the strip, where
+the ``fab_`` pins end.
 
 Cache ways and logic
 --------------------

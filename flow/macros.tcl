@@ -39,15 +39,19 @@ set column_x [list $core_left \
   [expr {$core_left + 3 * $bank_width + 2 * $channel}]]
 set column_orient {MY R0 MY R0}
 
+# Stacked banks stand apart by six M4 pitches. Abutted, the upper bank's lowest pin (rdata[0], 0.048 um
+# above its edge) breaks M4 spacing to the lower bank's obstruction, which no routing can mend.
+set bank_gap [expr {6 * double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+
 dict for {index inst} $banks {
   set column [expr {$index / 4}]
-  set y [expr {$core_bottom + ($index % 4) * $bank_height}]
+  set y [expr {$core_bottom + ($index % 4) * ($bank_height + $bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $column_orient $column]
 }
 
 set banks_right [expr {[lindex $column_x 3] + $bank_width}]
-set banks_top [expr {$core_bottom + 4 * $bank_height}]
+set banks_top [expr {$core_bottom + 4 * $bank_height + 3 * $bank_gap}]
 puts [format "floorplan: bank columns %.2f um wide, fabric strip above them %.2f um" \
   [expr {$banks_right - $core_left}] [expr {$core_top - $banks_top}]]
 if {$core_top < $banks_top} {

@@ -6,6 +6,8 @@ set_repair_cells
 set_parasitics
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
+# A buffer at every port, so that no port meets logic directly
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

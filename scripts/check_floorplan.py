@@ -158,8 +158,11 @@ def check_macros(block, settings):
             fail(f"bank {index} (column {column}) has its pins on the {pin_side(inst)}, they must face {faces[column]} into its channel")
         if inst.getOrient() not in ("R0", "MY"):
             fail(f"bank {index} is {inst.getOrient()}, upright R0 or MY expected")
-        if inst.getBBox().yMin() != banks[column * 4].getBBox().yMin() + row * inst.getBBox().getDY():
-            fail(f"bank {index} is not in row {row} of its column")
+        if row > 0:
+            # stacked with a small gap: abutted banks break M4 spacing at the upper bank's lowest pin
+            gap = um(block, inst.getBBox().yMin() - banks[index - 1].getBBox().yMax())
+            if not 0.2 <= gap <= 1.0:
+                fail(f"bank {index} is not in row {row} of its column, {gap:.3f} um above bank {index - 1} (0.2 to 1 um expected)")
         if inst.getBBox().xMin() != banks[column * 4].getBBox().xMin():
             fail(f"bank {index} is out of line with column {column}")
     if banks[0].getBBox().xMin() != core.xMin() or banks[0].getBBox().yMin() != core.yMin():

@@ -16,9 +16,14 @@ set die [$block getDieArea]
 place_pin -pin_name dec_ready -layer M5 -location [list 150 [expr {double([$die yMax]) / $dbu}]] \
   -pin_size {0.024 0.2} -force_to_die_boundary
 
-# scan chain 3 cut after its first flop
+# scan chain 3 cut after its first flop, past the input buffer where the port has one
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
-set first [[lindex [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}] 0] getInst]
+set inputs [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+if {[llength $inputs] == 0} {
+  set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+  set inputs [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+}
+set first [[lindex $inputs 0] getInst]
 set next [lindex [lmap iterm [[[$first findITerm QN] getNet] getITerms] \
   {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}] 0]
 $next disconnect
