@@ -87,6 +87,17 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - 12
      - 6,917
      - `signoff-2`_
+   * - place-2
+     - e84151f
+     - placement
+     - 1.136
+     - +0.077
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,891 after scan swap
+     - `place-2`_
 
 synth-16 and synth-20
 =====================
@@ -277,3 +288,11 @@ idle is the tree that feeds the 46 clock gates (0.30 mW), delay buffers from lev
 the clock pins of the 230 ungated flops (0.25 mW). Setup slack after the tree was +44.4 ps at 1.136 ns and
 +18.0 ps at 1.092 ns, and the worst new gating check had 173 ps of slack at 1.092 ns. The study was not
 routed, so the routed figures in this folder are still those of the earlier RTL.
+
+place-2
+=======
+
+Placement of the gated RTL (c1916ff) at commit e84151f, with stacked banks 0.29 um apart and ``buffer_ports``
+in the place stage (181 input and 507 output buffers). The core is 212.274 x 176.850 um at 53.9%, and the
+strip above the banks 8.0 um. Setup slack at SS with ideal clocks was +76.7 ps at 1.136 ns and +50.3 ps at
+1.092 ns, with no failing endpoint. The floorplan check passes on it. It was not taken further this time.
