@@ -16,7 +16,8 @@ among them, and failed on 12 routing markers where stacked banks abut, clock-pin
 leaves, two electrical items and the missing record. The clock tree misses the plan's structure. Idle
 power was 22.5% of full load on that run's RTL against the 15% target. Activity gates added since then
 bring it to 5.4% on a clock tree database, not yet routed. Each miss stands in `signoff/pending` with its
-figure and cause. RTL freeze and the 915 MHz ECO are still to come. The runs and their records are in
+figure and cause. The fixes for the routing markers (a gap between stacked banks) and the port buffers
+are in the flow and placed (run place-2, +76.7 ps at 1.136 ns), not yet routed. RTL freeze and the 915 MHz ECO are still to come. The runs and their records are in
 `runs/`.
 
 ## Targets and results
