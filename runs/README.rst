@@ -296,3 +296,13 @@ Placement of the gated RTL (c1916ff) at commit e84151f, with stacked banks 0.29 
 in the place stage (181 input and 507 output buffers). The core is 212.274 x 176.850 um at 53.9%, and the
 strip above the banks 8.0 um. Setup slack at SS with ideal clocks was +76.7 ps at 1.136 ns and +50.3 ps at
 1.092 ns, with no failing endpoint. The floorplan check passes on it. It was not taken further this time.
+
+Own checks on route-1
+=====================
+
+The project's own checks on route-1's database with its SPEF (scripts/checks.mk): scan shift passes
+through all 8 chains of 972 flops, and SLVT share is 0.37%. Idle power is 4.771 against 20.720 mW of
+standard-cell power, 23.0% at 1.136 ns, and 4.961 against 21.553 mW, 23.0% at 1.092 ns (TT, estimate with
+the typical-only SRAM model, which adds 36.8 mW in the workload window and 2.32 mW of leakage in idle).
+The clock tree report gives a mean insertion of 417.3 ps at SS (355 to 498 ps) and port registers from
+-33.1 to +26.7 ps of their mean, both over the plan's figures.

@@ -40,9 +40,9 @@ typical-only model and on estimated parasitics, so it is an estimate.
 | Hold, SS and FF | no negative slack | +26.9 ps at SS, +7.7 ps at FF, extracted | signoff-1, 828497c |
 | Routing | no violation | 12 M4 spacing markers where stacked banks abut | route-1, signoff-1 |
 | SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.37% | grt-1, scripts/slvt_share.py |
-| Idle power | at most 15% of full load | 22.5% at both clocks on the routed run's RTL; 5.4% at both clocks with the gates of c1916ff (estimates on clock tree databases) | idle-1, idle-2, scripts/idle_power.py |
-| Clock insertion | plan: about 300 ps at SS | 459 ps mean | grt-1, scripts/clock_tree_report.py |
-| Port register skew | within 30 ps of the mean | -28.0 to +27.8 ps | grt-1 |
+| Idle power | at most 15% of full load | 23.0% at both clocks on the routed run (route-1, extracted, TT); 5.4% at both clocks with the gates of c1916ff on a clock tree database (all estimates) | route-1, idle-2, scripts/idle_power.py |
+| Clock insertion | plan: about 300 ps at SS | 417 ps mean, extracted | route-1, scripts/clock_tree_report.py |
+| Port register skew | within 30 ps of the mean | -33.1 to +26.7 ps (sign-off's own port skew check passes at 39 ps) | route-1 |
 | Utilization | 54% at 1.2 to 1 | 53.9%, core 212.60 x 177.12 um | place-1 |
 | Static IR drop | within 2% | 0.50%, fed from all M9 pin shapes (optimistic) | signoff-1 |
 | DRC, LVS | clean | pass (DRC on 84 of 418 windows) | signoff-1 |
