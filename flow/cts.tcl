@@ -24,26 +24,35 @@ foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
 # The trunk ends east of bank column 3 at mid-height, below the cache ways. Each unit gate goes
 # there with the enable register that drives it, so that the enable path starts and ends early in
 # the tree.
-set banks_right 0
+set bank_lefts {}
+set bank_rights {}
 set ways_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {$master eq "fakeram_256x64"} {
-    set banks_right [expr {max($banks_right, [$box xMax])}]
+    lappend bank_lefts [$box xMin]
+    lappend bank_rights [$box xMax]
   } elseif {$master eq "fakeram7_64x256"} {
     set ways_bottom [expr {min($ways_bottom, [$box yMin])}]
   }
 }
+set bank_lefts [lsort -integer -unique $bank_lefts]
+set bank_rights [lsort -integer -unique $bank_rights]
+set banks_right [lindex $bank_rights end]
 set centre_y [expr {([[$block getDieArea] yMax]) / 2}]
 set gate_x [expr {$banks_right + round($::env(UNIT_GATE_OFFSET) * $dbu)}]
 set gate_y [expr {min($centre_y, $ways_bottom - round(2 * $::env(UNIT_GATE_OFFSET) * $dbu))}]
+set trunk_y $gate_y
+set unit_gates {}
+set enable_registers {}
 set moved {}
 foreach name {u_gate_ic u_gate_dpf u_gate_cfg} {
   set gate [$block findInst "$name.u_gate.u_icg"]
   if {$gate eq "NULL"} {
     error "no unit clock gate $name"
   }
+  lappend unit_gates $gate
   # walk back through buffers and inverters to the enable register
   set chain [list $gate]
   set net [[$gate findITerm ENA] getNet]
@@ -60,6 +69,7 @@ foreach name {u_gate_ic u_gate_dpf u_gate_cfg} {
     lappend chain $driver
     set master [[$driver getMaster] getName]
     if {[string match SDFH* $master]} {
+      lappend enable_registers $driver
       break
     }
     if {![string match BUF* $master] && ![string match INV* $master]} {
@@ -74,8 +84,69 @@ foreach name {u_gate_ic u_gate_dpf u_gate_cfg} {
   }
   set gate_y [expr {$gate_y - 2 * [[$gate getMaster] getHeight]}]
 }
-detailed_placement
 puts "cts: unit gates and enable registers placed east of the banks at mid-height: [join $moved {, }]"
+
+# Clock trunk
+# The clock pin faces bank column 0 at mid-height. The trunk crosses the banks on the upper layers
+# with a buffer in each of the two bank channels and one at its end beside the unit gates. The end
+# drives the unit gates and their enable registers directly, and two roots for the tree builder:
+# one for the activity gates and one for every other register on the ungated clock.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set pin_y [expr {([[$clock_port getBBox] yMin] + [[$clock_port getBBox] yMax]) / 2}]
+set channels {}
+foreach right $bank_rights {
+  foreach left $bank_lefts {
+    if {$left >= $right} {
+      if {$left > $right + 5 * $dbu} {
+        lappend channels [expr {($right + $left) / 2}]
+      }
+      break
+    }
+  }
+}
+set channels [lsort -integer -unique $channels]
+if {[llength $channels] != 2} {
+  error "expected two bank channels for the clock trunk, found [llength $channels]"
+}
+proc clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+}
+set net $clock_net
+set index 0
+foreach {x y} [list [lindex $channels 0] $pin_y [lindex $channels 1] $pin_y $gate_x $trunk_y] {
+  set net [clock_buffer clk_trunk_$index $x $y $net]
+  incr index
+}
+set trunk_end $net
+set gate_root [clock_buffer clk_gate_root $gate_x $trunk_y $trunk_end]
+set register_root [clock_buffer clk_register_root $gate_x $trunk_y $trunk_end]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {$inst in $unit_gates || $inst in $enable_registers} {
+    $iterm connect $trunk_end
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $gate_root
+  } else {
+    $iterm connect $register_root
+  }
+}
+detailed_placement
+puts [format "cts: clock trunk through the bank channels at x = %s um to the unit gates" \
+  [join [lmap x $channels {format %.1f [expr {double($x) / $dbu}]}] " and "]]
 
 # SRAM clock pins off the tree builder's macro tree
 # The tree builder would give the macros a tree of their own with its own insertion delay. Their
@@ -93,9 +164,147 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates in the tree's Vt and drive
+# The RTL's wrapper names an RVT gate of drive 2. Behind it the gate drives the root of a tree of
+# up to 280 sinks, and in LVT at drive 4 it takes about 30 ps less at SS.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# the tree builder below the trunk: the two roots and every gated clock
+set tree_nets [list [$gate_root getName] [$register_root getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
+
+# Balance the trees below the trunk
+# Each tree was built alone, so the registers behind one gate or root can be clocked 150 ps before
+# those behind another. Every group of registers that is early against the latest group gets
+# buffers between its gate (or root) and its tree, in two rounds, the second with the delay of a
+# buffer as measured in the first.
+estimate_parasitics -placement
+proc tree_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] \
+          && ![string match clk_pad* [$inst getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc group_means {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set root [tree_group [sta::sta_to_db_pin $pin]]
+    if {$root eq ""} {
+      continue
+    }
+    if {[string match ICG* [[$root getMaster] getName]] || [$root getName] eq "clk_register_root"} {
+      dict lappend arrivals $root [get_property $pin arrival_max_rise]
+    }
+  }
+  set means [dict create]
+  dict for {root values} $arrivals {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+set pad_delay 25.0
+set pad_count 0
+set means [group_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach round {1 2} {
+  set padded {}
+  dict for {root mean} $means {
+    # the first round rounds down, so that no group passes the target
+    set stages [expr {int(($target - $mean) / $pad_delay + ($round == 1 ? 0.3 : 0.5))}]
+    if {$stages < 1} {
+      continue
+    }
+    if {$stages > 12} {
+      error "[$root getName] is [format %.0f [expr {$target - $mean}]] ps early, more than buffers should pad"
+    }
+    # An activity gate is padded at its clock input, so that the gate opens with its registers and
+    # its enable, decoded from registers and ports, gets the same time as their data. A unit gate
+    # stays at the trunk and, like the ungated root, is padded at its output.
+    if {[string match ICG* [[$root getMaster] getName]] && $root ni $unit_gates} {
+      set iterm [$root findITerm CLK]
+      set far_net [$iterm getNet]
+      set near_net [odb::dbNet_create $block clk_pad_${pad_count}_net]
+      set from_net $far_net
+      set to_net $near_net
+    } else {
+      foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+          break
+        }
+      }
+      set far_net [$iterm getNet]
+      set near_net [odb::dbNet_create $block clk_pad_${pad_count}_net]
+      set from_net $near_net
+      set to_net $far_net
+    }
+    $near_net setSigType CLOCK
+    lassign [$iterm getAvgXY] - x y
+    $iterm disconnect
+    $iterm connect $near_net
+    set net $from_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $pad_master clk_pad_$pad_count]
+      incr pad_count
+      [$buffer findITerm A] connect $net
+      if {$stage == $stages - 1} {
+        set net $to_net
+      } else {
+        set net [odb::dbNet_create $block clk_pad_${pad_count}_net]
+        $net setSigType CLOCK
+      }
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    lappend padded [list $root $mean $stages]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [group_means]
+  set moved_total 0.0
+  set moved_stages 0
+  foreach entry $padded {
+    lassign $entry root mean stages
+    set moved_total [expr {$moved_total + [dict get $after $root] - $mean}]
+    incr moved_stages $stages
+  }
+  if {$moved_stages} {
+    set pad_delay [expr {$moved_total / $moved_stages}]
+  }
+  set values [dict values $after]
+  puts [format "cts: round %d padded %d groups with %d buffers of %.1f ps towards %.1f ps, groups now %.1f to %.1f ps" \
+    $round [llength $padded] $moved_stages $pad_delay $target [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+  set means $after
+}
 
 # The leaf nets below one clock net: nets of the tree that drive register clock pins.
 proc tree_leaves {net} {
@@ -174,6 +383,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_tree cts_pretiming
+
+# the gates and enable registers moved to the trunk, and the nets that reach them now run far
+repair_design
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
