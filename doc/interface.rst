@@ -282,10 +282,16 @@ Flow control with a registered ready
 
 ``dec_ready`` and ``dp_issue_ready`` are registered before they reach any logic. The block therefore
 presents ``dec_valid`` (or ``dp_issue_valid``) in cycle u only if ``dec_ready`` (or ``dp_issue_ready``)
-was high in cycle u-2, and the receiver takes every bundle or issue that is presented. After the
-receiver lowers ready in cycle t, it can get one more bundle or issue, in cycle t+1, and none from
-cycle t+2 until two cycles after ready is high again. While ready stays high the block can present one
-bundle and one issue every cycle.
+was high in cycle u-2, and the receiver takes every bundle or issue that is presented. While ready
+stays high the block can present one bundle and one issue every cycle.
+
+A receiver that lowers ready in cycle t can still get a bundle or issue in cycle t and another in cycle
+t+1, so up to two arrive while its ready is low. None arrives from cycle t+2 until two cycles after ready
+is high again. The receiver must have room for both. For example, when ``dp_issue_ready`` is high in
+cycle 9 and low from cycle 10 during a burst of one issue per cycle, issues arrive in cycles 10 and 11
+and none in cycle 12. A receiver with a buffer can keep ready high in every cycle that starts with at least
+three free places, because a bundle or issue can then still arrive in that cycle and in each of the next
+two.
 
 The memory request ports use plain valid and ready. A request transfers in a cycle in which both its
 valid and its ready are high. Ready comes from a register, so it is high in cycle t exactly when the
@@ -505,6 +511,14 @@ keeping entries free, one descriptor issues every two cycles, with bursts of one
 slots. The prefetcher only takes bank pairs that the datapath leaves free, so the lists must lie in banks
 that the datapath's traffic of the moment does not use. A descriptor that can issue waits at most seven
 cycles for the picker.
+
+A descriptor list must be completely written before it is started by a write of ``DLIST_COUNT``, and
+each of its descriptors must stay unchanged in memory until it has issued. The prefetcher can read a
+descriptor at any time between the start of its list and its issue, and nothing orders that read
+against a store. A store to a descriptor that has not issued yet may therefore take effect or not. For
+example, when D1 waits in its thread's slot on a hazard with D0, a store of a new base into D1 is not
+seen, and D1 issues with the old base. A descriptor may be changed once ``dp_issue_valid`` has shown
+it, or after its list has been stopped by an error or a reset.
 
 The block guarantees each thread one entry only. A program must therefore be able to finish with one
 descriptor of each thread in flight, and a stream must never wait for a stream whose word range conflicts

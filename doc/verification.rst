@@ -36,11 +36,11 @@ a result.
        Stores not yet written when a reset acts make their word unknown.
    * - Decode
      - Drives ``dec_ready``, redirects and channel levels. It checks that a bundle comes only two cycles after
-       ``dec_ready`` was high, that every bundle is the next one of its thread in program order, from the right
+       ``dec_ready`` was high, or in receiver mode that no bundle arrives while its buffer is full, that every bundle is the next one of its thread in program order, from the right
        start, jump or resume address, with the content of memory, that no old-path bundle follows a redirect
        and that no thread fetches while idle, halted or waiting on a low channel.
    * - Descriptors
-     - Drives ``dp_issue_ready``, retires and both read ports. Each issue must be the next descriptor of its
+     - Drives ``dp_issue_ready``, retires and both read ports, and has the same receiver mode. Each issue must be the next descriptor of its
        thread, go into the lowest free entry, and obey the hazard and reservation rules as the entries stood
        in the decision cycle, with retires freeing entries two cycles after they are sampled. The read ports
        are checked two cycles after each index, and the content of each issued entry against the model.
@@ -48,6 +48,13 @@ a result.
      - Sends packets only with ingress credits, keeps a 4-word egress buffer and returns a credit for each
        word it frees. It checks every reply, that the block never overfills the router's buffer, and that it
        never returns more credits than words sent.
+
+In receiver mode the decode or descriptor agent acts as a receiver with a buffer of a few places that
+drains at a random rate. It keeps ready high only in cycles that start with three or more free places, as
+the interface's section on flow control with a registered ready allows, so when it lowers ready it has
+room for exactly the two arrivals that can still come. Any further arrival finds the buffer full and fails
+the run. The script also requires the buffer to have filled a given number of times, so that ready really
+fell in the middle of a burst.
 
 Around reset the top level checks that every ready, valid and credit output is low from cycle t+3 through
 cycle r+2 and that ``fab_link_rst_n`` is low exactly from t+2 to r+1. The router end resets with
@@ -70,16 +77,22 @@ Runs
      - Eight threads loop on 3.5 KB of cached code with ``dec_ready`` high, eight looping descriptor lists
        issue with retires 3 to 6 cycles later, and two loads and a store go every cycle without bank conflicts.
        Every bundle, issue and load is checked. It prints the four rates over a 2,400-cycle window and fails
-       when one is below the sustained figure of the specification less 0.5%.
-     - R5 throughput
+       when one is below the sustained figure of the specification less 0.5%. After the window both agents
+       become receivers (4 places draining at 70% for decode, 3 places at 45% for issues) for 800 cycles,
+       and each must have filled at least 10 times.
+     - R5 throughput, ready after it falls
      -
    * - ``idle``
-     - All threads wait on low channels with empty lists. The router holds four reply words, so the block's
+     - Every thread has issued a stream that receives from the fabric into its own buffer, and the next
+       descriptor of its list reads that buffer, so it waits in the thread's slot on a hazard. All threads
+       then wait on low channels. The router holds four reply words, so the block's
        egress credits are spent, and returns them one by one in the idle window. A status read then gets its
        reply, and raising one channel wakes its thread at the resume address. Between the idle marks every
        agent holds its address, data and index ports at their last value, as the interface's Idle section
-       says the neighbours do, while the router still returns credits.
-     - R7, R11
+       says the neighbours do, while the router still returns credits. After the window a retire of one
+       thread's stream must let its blocked read issue within 40 cycles, while the other reads stay blocked.
+       The probe build (below) checks the window from inside.
+     - R7, R11, blocked slots in idle
      -
    * - ``config``
      - Reset value of every register and of unmapped addresses, read and write of every field, writes to
@@ -106,8 +119,10 @@ Runs
        a walking one in length and in stride, every pair, and of random operands with ends at 0x7FFF and
        0x8000, in 32 lists that each stop at a range error (256 entries read back with their end). A
        descriptor error of a thread that waits on a channel, after which the channel rises and the thread
-       stays in fault without fetching, while a waiting thread without an error wakes.
-     - R1, R4
+       stays in fault without fetching, while a waiting thread without an error wakes. Eight full slots
+       issue into a receiver of five places that never drains. Exactly five issues arrive, the last two
+       while ready is low, and the other three follow once the receiver drains.
+     - R1, R4, ready after it falls
      - a byte compare in place of word indices, a compare of the first word alone, the entry written a
        cycle late
    * - ``blocking``
@@ -125,15 +140,22 @@ Runs
        previous one to cached and missing lines with ``dec_ready`` high and random, jumps during a fill, wait
        and halt at every delay, wake by a channel, a wait on a channel already high, redirects for a thread
        that is not running, five threads missing at once, redirects while ``dec_ready`` is low and the
-       output buffer holds bundles of two threads, and new code after an invalidate.
-     - R6
+       output buffer holds bundles of two threads, and new code after an invalidate. Then all eight threads
+       fetch 1 KB of code into the cache and wait on low channels, new code is stored over it through the
+       store port, and the cache is invalidated while every thread waits. While they still wait a list
+       address is written and read back and a one-descriptor list is started and must issue. The first
+       thread woken, and then every other, must fetch the new code.
+     - R6, writes behind closed unit gates
      -
    * - ``reset``
      - Three resets of 1, 2 and 6 cycles in the middle of fetch, issue, loads and stores with conflicts, a
        packet cut after its header and replies in the router's buffer. In the first cycle after each reset a
        load, a store, a retire, a redirect and a status read are presented. Afterwards threads and lists run
-       again and every data word is read back.
-     - R8
+       again and every data word is read back. A fourth reset comes while every thread waits and every unit
+       gate is closed, after new code was stored over cached lines, list addresses were written and three
+       packets were dropped. Afterwards every ``THREAD_START``, ``THREAD_STATE``, ``DLIST_ADDR`` and
+       ``STATUS`` must read its reset value, and a started thread must fetch the new code.
+     - R8, reset behind closed unit gates
      -
    * - ``random`` seeds 1 to 3
      - Six threads with random jumps, waits, channel levels and ``dec_ready``. Eight lists of 12 to 40
@@ -146,6 +168,78 @@ Runs
 
 The R2 and R4 cases run at the 20 entries of the block as built in these runs. The design review asks for
 R4 at 12 and 20 entries, which the next section covers.
+
+Idle probes
+===========
+
+The interface cannot show whether a unit is clocked, and sign-off's bench may not reach inside the
+design, so two idle properties are checked by probes on internal names in a separate build.
+``tb/ifu_tb_probe.sv`` is bound into ``ifu_tb`` and reads ``ifu_tb.dut.u_gate_dpf.clock_on`` (the enable
+register of the ``dpf`` unit gate) and ``ifu_tb.dut.u_drf.candidate`` (the issue picker's registered
+candidate) by hierarchical name. Between the idle marks of the ``idle`` run the gate must stay closed and
+the candidate must not change, and at least 500 idle cycles must be probed. ``tb/run_probes.sh`` builds
+the bench with the probe on the RTL (or on another RTL folder given as its argument), runs ``idle`` and
+fails unless the run passes and prints its ``PROBE`` line. These names belong to the RTL as it stands, so
+a change of them makes the build fail rather than pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - ``dpf`` gate open
+     - Candidate changes
+   * - ``idle`` with blocked slots, RTL as built
+     - 800 of 800 cycles
+     - 799
+   * - ``idle`` with empty lists (the script before blocked slots), RTL as built
+     - 0 of 800 cycles
+     - 0
+
+With blocked slots the prefetch unit stays clocked and the picker moves a new candidate onto the
+comparators every cycle, so the probe build fails on the RTL as built. The activity that the idle power
+script takes from this run therefore includes the blocked slots.
+
+Descriptor lists in the reference model
+=======================================
+
+The interface requires a descriptor list to be completely written before it is started and each
+descriptor to stay unchanged until it has issued. ``ifu_ref.StartedLists`` follows the descriptors of
+every started list until the script knows them issued (a wait for one of them or for all issues, or a
+reset), and every store that a script makes through the store port is checked against them. A store into
+one of those words stops ``model/make_cases.py`` with ``ListRuleError``. No script of the bench breaks the
+rule. ``tests/cases/list_store_bad.py`` is the bad input: a thread's D0 writes a buffer that D1 reads, D0
+issues and D1 waits on the hazard, and the script then stores a new base into D1. It must exit with the
+error ``store to word 202, which holds descriptor 1 of thread 1's started list (record 1), before it has
+issued``. Looping lists of the workload are armed by the bench itself and are not followed.
+
+Checks seen failing
+===================
+
+Each check added for the second review of the plan was run once against a bad input, on copies of the
+RTL in ``build/`` that were then deleted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - ``ic`` gate enable without its register write term
+     - ``redirect`` fails. After the invalidate that every waiting thread sleeps through, woken thread 3
+       presents the old word at 0x0980 (cycle 6066).
+   * - Unit gate enable register not forced on in reset
+     - ``reset`` fails. After the reset with every gate closed, ``THREAD_START`` of thread 0 reads 0x800
+       and ``DLIST_ADDR`` 0x1800 where 0 is due, and thread 0 fetches the old code at 0x0800.
+   * - ``dp_issue_ready`` registered twice
+     - ``workload`` and ``hazard`` fail with an issue arriving two cycles after ready fell into a full
+       receiver (for example cycle 1867 of ``hazard``, five places full).
+   * - ``dec_ready`` registered twice
+     - ``workload`` fails with a bundle arriving into the full four-place receiver (cycle 5756).
+   * - Idle with blocked slots on the RTL as built
+     - ``tb/run_probes.sh`` fails, see above.
+   * - A store into a started list's descriptor before its issue
+     - ``tests/cases/list_store_bad.py`` exits with ``ListRuleError``.
 
 Other register file sizes
 =========================
@@ -288,6 +382,10 @@ Two mutants survive, and neither changes anything that the interface specificati
 Misses and limits
 =================
 
+* The probe build of the idle run fails on the RTL as built: with a descriptor blocked in every slot the
+  ``dpf`` gate is open in all 800 idle cycles and the picker's candidate changes in 799 of them.
+* The idle probes read internal names, so they run only in their own build and not in sign-off's bench
+  or on netlists.
 * Two mutants survive, as described above.
 * ``scripts/bench_entries.sh`` is an own script outside sign-off's bench check, which runs the block as
   built.

@@ -158,6 +158,46 @@ def list_outcome(descriptors):
     return issued, ERROR_NONE
 
 
+class ListRuleError(RuntimeError):
+    """A store to a descriptor of a started list before that descriptor has issued."""
+
+
+class StartedLists:
+    """Descriptors of started lists that have not issued yet, and the memory words that hold them.
+
+    A list must be completely written before it is started, and each of its descriptors must stay
+    unchanged until it has issued, because the prefetcher may read it at any time in between. A store
+    to one of those words breaks the rule, and store() raises ListRuleError for it.
+    """
+
+    def __init__(self):
+        self.waiting = [[] for _ in range(THREADS)]  # per thread in list order: (record, first word)
+
+    def start(self, thread, address, records):
+        """A list of the given descriptor records starts at byte address on thread."""
+        first = bits(address, 3, 12)
+        self.waiting[thread] = [(record, position, (first + 2 * position) % WORDS)
+                                for position, record in enumerate(records)]
+
+    def issued(self, record):
+        """The record has issued, and with it every earlier descriptor of its thread."""
+        for thread in range(THREADS):
+            records = [waiting[0] for waiting in self.waiting[thread]]
+            if record in records:
+                del self.waiting[thread][:records.index(record) + 1]
+
+    def clear(self):
+        """Every list has issued, or a reset has cleared them all."""
+        self.waiting = [[] for _ in range(THREADS)]
+
+    def store(self, word):
+        for thread in range(THREADS):
+            for record, position, first in self.waiting[thread]:
+                if word in (first, (first + 1) % WORDS):
+                    raise ListRuleError(f"store to word {word:03x}, which holds descriptor {position} of thread "
+                                        f"{thread}'s started list (record {record}), before it has issued")
+
+
 # local memory
 
 class MemoryPorts:

@@ -20,6 +20,8 @@ MARK = 0x03
 QUIET = 0x04
 PHASE = 0x05
 ENTRIES = 0x06
+RECEIVER = 0x07
+RECEIVER_SEEN = 0x08
 MEM = 0x10
 MEM_BEGIN = 0x11
 MEM_WAIT = 0x12
@@ -59,7 +61,8 @@ EGRESS = 0x45
 EGRESS_COUNT = 0x46
 INGRESS_CREDITS = 0x47
 
-READY_LOW, READY_HIGH, READY_RANDOM = range(3)
+READY_LOW, READY_HIGH, READY_RANDOM, READY_RECEIVER = range(4)
+RECEIVER_DECODE, RECEIVER_ISSUE = range(2)
 RETIRE_HOLD, RETIRE_AUTO = range(2)
 RETIRE_RECORD, RETIRE_INDEX, RETIRE_ALL = range(3)
 EGRESS_DRAIN, EGRESS_HOLD, EGRESS_SLOW = range(3)
@@ -108,10 +111,17 @@ class Script:
         self.descriptors = []    # record id: Descriptor
         self.tag = 0
         self.phase_number = 0
+        self.lists = ref.StartedLists()
         self.add(ENTRIES, a=self.entries)
 
     def add(self, *fields, **named):
         self.records.append(record(*fields, **named))
+        # a wait that the bench passes only after issues tells the model which descriptors have issued
+        operation = fields[0]
+        if operation == WAIT_ISSUED:
+            self.lists.issued(named.get("a", 0))
+        elif operation in (WAIT_ALL_ISSUED, RESET):
+            self.lists.clear()
 
     def phase(self):
         self.phase_number += 1
@@ -120,6 +130,7 @@ class Script:
     # memory
 
     def store(self, address, value, gap=0):
+        self.lists.store(address)
         self.image[address] = value
         self.add(MEM, sub=ref.STORE, a=gap, b=address, e=value)
 
@@ -254,6 +265,8 @@ class Script:
                 break
         if arm:
             self.arm(thread, address, descriptors)
+            issuing = identities[:-1] if descriptors[len(identities) - 1].error != ref.ERROR_NONE else identities
+            self.lists.start(thread, address, issuing)
         return identities
 
     def store_list(self, address, descriptors):
@@ -345,6 +358,16 @@ def workload():
     script.add(MARK, sub=MARK_WORKLOAD_START)
     script.add(WAIT, a=2400)
     script.add(MARK, sub=MARK_WORKLOAD_END, b=FETCH_LEAST, c=DESC_LEAST, d=LOAD_LEAST, e=STORE_LEAST)
+
+    # receivers with exactly the room of the registered ready drop it during bursts of one a cycle
+    script.phase()
+    script.add(RECEIVER, sub=RECEIVER_DECODE, a=4, b=70)
+    script.add(RECEIVER, sub=RECEIVER_ISSUE, a=3, b=45)
+    script.add(WAIT, a=800)
+    script.add(RECEIVER_SEEN, sub=RECEIVER_DECODE, a=10)
+    script.add(RECEIVER_SEEN, sub=RECEIVER_ISSUE, a=10)
+    script.add(DEC_READY, sub=READY_HIGH)
+    script.add(ISSUE_READY, sub=READY_HIGH)
     script.add(LIST_STOP, sub=0xFF)
     script.add(MEM_WAIT, a=2000)
     script.add(WAIT_ALL_ISSUED, b=3000)
@@ -357,18 +380,40 @@ def idle():
     script = Script("idle", seed=12)
     rng = script.random
     script.phase()
-    script.store_image(random_words(rng, CODE_BASE >> 3, 128))
+
+    # each thread's list: a stream that receives from the fabric into the thread's buffer, then a read
+    # of that buffer, which waits in the thread's slot on the hazard until the first retires
+    image = random_words(rng, CODE_BASE >> 3, 128)
+    lists = {}
+    for thread in range(ref.THREADS):
+        buffer = 0x4000 + 0x100 * thread
+        chosen = [script.descriptor(thread, buffer, 16, 8, ref.TYPE_WORD, writes=True, channel=8 + thread),
+                  script.descriptor(thread, buffer, 16, 8, ref.TYPE_WORD, channel=8 + thread)]
+        lists[thread] = (LIST_BASE + 0x40 * thread, chosen)
+        image.update(script.store_list(*lists[thread]))
+    script.store_image(image)
     script.invalidate()
     script.add(DEC_READY, sub=READY_HIGH)
+    script.add(ISSUE_READY, sub=READY_HIGH)
+    script.add(RETIRE_MODE, sub=RETIRE_HOLD)
     for thread in range(ref.THREADS):
         script.set_start(thread, CODE_BASE + thread * 0x80)
         script.go(thread)
+    identities = {}
+    for thread in range(ref.THREADS):
+        identities[thread] = script.place_list(thread, *lists[thread])
     for thread in range(ref.THREADS):
         script.add(WAIT_BUNDLES, sub=thread, a=4, b=400)
+    for thread in range(ref.THREADS):
+        script.add(WAIT_ISSUED, a=identities[thread][0], b=400)
+    script.registers.valid_entries = ref.THREADS
+
     script.phase()
     for thread in range(ref.THREADS):
         script.redirect(thread, ref.OP_WAIT, CODE_BASE + 0x40 + thread * 0x80, channel=8 + thread)
     script.add(WAIT, a=40)
+    for thread in range(ref.THREADS):
+        script.add(NOT_ISSUED, a=identities[thread][1])
     script.read(ref.REG_STATUS)
     script.config_wait()
 
@@ -388,6 +433,19 @@ def idle():
     script.read(ref.REG_STATUS)
     script.config_wait()
     script.add(INGRESS_CREDITS, a=4)
+
+    # a retire releases the blocked read of its buffer, and the other reads stay blocked
+    script.phase()
+    script.add(RETIRE, sub=RETIRE_RECORD, a=identities[3][0])
+    script.add(WAIT_ISSUED, a=identities[3][1], b=40)
+    for thread in range(ref.THREADS):
+        if thread != 3:
+            script.add(NOT_ISSUED, a=identities[thread][1])
+    script.add(RETIRE, sub=RETIRE_ALL)
+    script.add(WAIT_ALL_ISSUED, b=200)
+    script.add(RETIRE, sub=RETIRE_ALL)
+    script.add(WAIT_RETIRED, b=200)
+    script.registers.valid_entries = 0
 
     # wake one thread
     script.phase()
@@ -719,6 +777,28 @@ def hazard():
     script.add(RETIRE, sub=RETIRE_ALL)
     script.add(WAIT_RETIRED, b=100)
     script.add(ISSUE_READY, sub=READY_LOW)
+
+    # eight full slots into a receiver of five places that never drains: five issues arrive, the last
+    # two of them while ready is low, and the other three wait until the receiver drains
+    script.phase()
+    words = {}
+    lists = {}
+    for thread in range(ref.THREADS):
+        chosen = [script.descriptor(thread, 0x3400 + 0x40 * thread, 4, 8, ref.TYPE_WORD)]
+        lists[thread] = (place(thread, chosen)[0], chosen)
+        words.update(script.store_list(lists[thread][0], chosen))
+    script.store_image(words)
+    for thread in range(ref.THREADS):
+        script.place_list(thread, *lists[thread])
+    script.add(WAIT, a=80)
+    script.add(RECEIVER, sub=RECEIVER_ISSUE, a=5, b=0)
+    script.add(WAIT, a=30)
+    script.add(RECEIVER_SEEN, sub=RECEIVER_ISSUE, a=1, b=6)
+    script.add(RECEIVER, sub=RECEIVER_ISSUE, a=5, b=100)
+    script.add(WAIT_ALL_ISSUED, b=100)
+    script.add(ISSUE_READY, sub=READY_LOW)
+    script.add(RETIRE, sub=RETIRE_ALL)
+    script.add(WAIT_RETIRED, b=100)
 
     # R1 errors: each stops its thread with the code in THREAD_STATE, and later descriptors never issue
     script.phase()
@@ -1196,6 +1276,64 @@ def redirect():
     script.add(WAIT, a=20)
     script.read(ref.REG_STATUS)
     script.config_wait()
+
+    # an invalidate while every thread waits on the fabric, so that no fetch, fill or bundle keeps the
+    # cache's clock on, after new code was stored over lines that the cache holds
+    script.phase()
+    region = 0x0800
+    old_code = random_words(rng, region >> 3, 128)
+    script.store_image(old_code)
+    script.invalidate()
+    script.add(DEC_READY, sub=READY_HIGH)
+    for thread in range(ref.THREADS):
+        script.set_start(thread, region + 0x80 * thread)
+        script.go(thread)
+        script.expect_bundles(thread, region + 0x80 * thread, 16)
+    script.add(EXPECTED_DONE, a=1000)
+    for thread in range(ref.THREADS):
+        script.redirect(thread, ref.OP_WAIT, region + 0x80 * thread, channel=8 + thread)
+    script.add(WAIT, a=60)
+    script.read(ref.REG_STATUS)
+    script.config_wait()
+    new_code = random_words(rng, region >> 3, 128)
+    script.store_image(new_code)
+    script.add(WAIT, a=60)
+    script.invalidate()
+    script.config_wait()
+    script.add(WAIT, a=60)
+
+    # configuration writes to the prefetcher while its gate is closed: a list address read back, and a
+    # one-descriptor list that must issue
+    script.write(ref.thread_register(5, ref.DLIST_ADDR), 0x1230)
+    script.read(ref.thread_register(5, ref.DLIST_ADDR))
+    script.config_wait()
+    single = [script.descriptor(2, 0x5000, 4, 8, ref.TYPE_WORD)]
+    script.store_image(script.store_list(0x1400, single))
+    script.add(WAIT, a=60)
+    script.add(ISSUE_READY, sub=READY_HIGH)
+    identity = script.place_list(2, 0x1400, single)[0]
+    script.add(WAIT_ISSUED, a=identity, b=200)
+    script.add(RETIRE, sub=RETIRE_RECORD, a=identity)
+    script.add(WAIT_RETIRED, b=100)
+    script.add(ISSUE_READY, sub=READY_LOW)
+    script.read(ref.REG_STATUS)
+    script.config_wait()
+    script.add(WAIT, a=60)
+
+    # the first thread woken must fetch the new code, and so must every other
+    script.expect_bundles(3, region + 0x180, 16)
+    script.channels(1 << 11)
+    script.add(EXPECTED_DONE, a=600)
+    for thread in range(ref.THREADS):
+        if thread != 3:
+            script.expect_bundles(thread, region + 0x80 * thread, 16)
+    script.channels(0xFF00)
+    script.add(EXPECTED_DONE, a=1000)
+    for thread in range(ref.THREADS):
+        script.redirect(thread, ref.OP_HALT, 0)
+    script.add(WAIT, a=20)
+    script.read(ref.REG_STATUS)
+    script.config_wait()
     return script
 
 
@@ -1271,6 +1409,43 @@ def reset():
     script.add(MEM_WAIT, a=2000)
     for thread in range(4):
         script.redirect(thread, ref.OP_HALT, 0)
+    script.config_wait()
+
+    # a reset while every thread waits and every unit gate is closed must still reach the cache, the
+    # prefetcher and the configuration registers
+    script.phase()
+    region = 0x0800
+    script.store_image(random_words(rng, region >> 3, 64))
+    script.invalidate()
+    script.add(DEC_READY, sub=READY_HIGH)
+    for thread in range(ref.THREADS):
+        script.set_start(thread, region + 0x40 * (thread % 4))
+        script.go(thread)
+        script.write(ref.thread_register(thread, ref.DLIST_ADDR), 0x1800 + 0x100 * thread)
+    script.expect_bundles(0, region, 8)
+    script.add(EXPECTED_DONE, a=600)
+    for thread in range(ref.THREADS):
+        script.add(WAIT_BUNDLES, sub=thread, a=4, b=600)
+        script.redirect(thread, ref.OP_WAIT, region, channel=8 + thread)
+    for _ in range(3):
+        script.raw(ref.header(0, 9, 0x002))
+    script.read(ref.REG_STATUS)
+    script.config_wait()
+    script.store_image(random_words(rng, region >> 3, 64))
+    script.add(WAIT, a=60)
+    script.add(RESET, a=2)
+    script.registers.reset()
+    for thread in range(ref.THREADS):
+        script.read(ref.thread_register(thread, ref.THREAD_START))
+        script.read(ref.thread_register(thread, ref.THREAD_STATE))
+        script.read(ref.thread_register(thread, ref.DLIST_ADDR))
+    script.read(ref.REG_STATUS)
+    script.config_wait()
+    script.set_start(0, region)
+    script.go(0)
+    script.expect_bundles(0, region, 32)
+    script.add(EXPECTED_DONE, a=600)
+    script.redirect(0, ref.OP_HALT, 0)
     script.config_wait()
     return script
 

@@ -326,10 +326,12 @@ module ifu_tb;
       end
       2: begin
         hold_buses(1);
+        idle_window = 1;
         $display("FIGURE idle_start_ns %0.3f", $realtime);
       end
       default: begin
         hold_buses(0);
+        idle_window = 0;
         $display("FIGURE idle_end_ns %0.3f", $realtime);
       end
     endcase
@@ -365,6 +367,28 @@ module ifu_tb;
       OP_ENTRIES: begin
         if (a != entries) begin
           fail($sformatf("%s was written for %0d register file entries, the bench is set for %0d", file, a, entries));
+        end
+      end
+
+      OP_RECEIVER: begin
+        if (sub == 0) u_fetch.set_receiver(a, int'(b));
+        else u_issue.set_receiver(a, int'(b));
+      end
+      OP_RECEIVER_SEEN: begin
+        string side;
+        int filled;
+        int held;
+        side = "issue";
+        if (sub == 0) side = "decode";
+        filled = sub == 0 ? u_fetch.receiver_filled : u_issue.receiver_filled;
+        held = sub == 0 ? u_fetch.receiver_held : u_issue.receiver_held;
+        $display("FIGURE %s_receiver_filled %0d", side, filled);
+        if (filled < a) begin
+          fail($sformatf("the %s receiver filled %0d times, fewer than %0d, so ready seldom fell with two arrivals to come",
+                         side, filled, a));
+        end
+        if (b != 0 && held != int'(b) - 1) begin
+          fail($sformatf("the %s receiver holds %0d, expected %0d", side, held, int'(b) - 1));
         end
       end
 

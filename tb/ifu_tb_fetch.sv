@@ -58,6 +58,11 @@ module ifu_tb_fetch (
 
   int          ready_mode;
   int          ready_percent;
+  int          receiver_places;
+  int          receiver_drain;
+  int          receiver_held;
+  int          receiver_filled;
+  longint      ready_fell;
   bit          ready_history [3];
   logic [31:0] channels;
   int          channel_rate;
@@ -86,6 +91,11 @@ module ifu_tb_fetch (
     clear_expected();
     ready_mode = READY_LOW;
     ready_percent = 100;
+    receiver_places = 0;
+    receiver_drain = 0;
+    receiver_held = 0;
+    receiver_filled = 0;
+    ready_fell = 0;
     for (int i = 0; i < 3; i++) ready_history[i] = 0;
     channels = 0;
     channel_rate = 0;
@@ -211,6 +221,30 @@ module ifu_tb_fetch (
     end
     pending.delete();
     clear_expected();
+  endfunction
+
+  // A receiver of receiver_places that lowers ready when only two places are free at the start of a
+  // cycle, which is exactly the room for the two bundles that can still arrive while ready is low.
+  function automatic void set_receiver(int places, int drain);
+    ready_mode = READY_RECEIVER;
+    receiver_places = places;
+    receiver_drain = drain;
+    receiver_held = 0;
+    receiver_filled = 0;
+  endfunction
+
+  function automatic void receive(longint at);
+    if (receiver_held >= receiver_places) begin
+      fail($sformatf("bundle arrived with all %0d places of the receiver full, ready low since cycle %0d",
+                     receiver_places, ready_fell));
+      return;
+    end
+    receiver_held++;
+    if (receiver_held == receiver_places) receiver_filled++;
+  endfunction
+
+  function automatic void drain_receiver();
+    if (receiver_held > 0 && chance(receiver_drain)) receiver_held--;
   endfunction
 
   // per cycle
@@ -342,8 +376,10 @@ module ifu_tb_fetch (
     case (ready_mode)
       READY_HIGH: ready = 1;
       READY_RANDOM: ready = chance(ready_percent);
+      READY_RECEIVER: ready = receiver_held + 2 < receiver_places;
       default: ready = 0;
     endcase
+    if (ready_history[0] && !ready) ready_fell = at;
     ready_history[2] = ready_history[1];
     ready_history[1] = ready_history[0];
     ready_history[0] = ready;
@@ -364,7 +400,9 @@ module ifu_tb_fetch (
 
     if (live && dec_valid) begin
       check_bundle(at);
+      if (ready_mode == READY_RECEIVER) receive(at);
     end
+    if (ready_mode == READY_RECEIVER) drain_receiver();
     drive_redirect(at, live, reset_known && at >= reset_low + 3);
 
     // a channel already high when the wait is taken wakes the thread at once

@@ -38,6 +38,11 @@ module ifu_tb_issue (
   int     ready_mode;
   bit     hold_buses;
   int     ready_percent;
+  int     receiver_places;
+  int     receiver_drain;
+  int     receiver_held;
+  int     receiver_filled;
+  longint ready_fell;
   bit     ready_history [3];
   int     retire_mode;
   int     retire_shortest;
@@ -77,6 +82,11 @@ module ifu_tb_issue (
     end
     ready_mode = READY_LOW;
     ready_percent = 100;
+    receiver_places = 0;
+    receiver_drain = 0;
+    receiver_held = 0;
+    receiver_filled = 0;
+    ready_fell = 0;
     for (int i = 0; i < 3; i++) ready_history[i] = 0;
     retire_mode = RETIRE_HOLD;
     retire_shortest = 0;
@@ -267,6 +277,30 @@ module ifu_tb_issue (
     end
   endfunction
 
+  // A receiver of receiver_places that lowers ready when only two places are free at the start of a
+  // cycle, which is exactly the room for the two issues that can still arrive while ready is low.
+  function automatic void set_receiver(int places, int drain);
+    ready_mode = READY_RECEIVER;
+    receiver_places = places;
+    receiver_drain = drain;
+    receiver_held = 0;
+    receiver_filled = 0;
+  endfunction
+
+  function automatic void receive(longint at);
+    if (receiver_held >= receiver_places) begin
+      fail($sformatf("issue arrived with all %0d places of the receiver full, ready low since cycle %0d",
+                     receiver_places, ready_fell));
+      return;
+    end
+    receiver_held++;
+    if (receiver_held == receiver_places) receiver_filled++;
+  endfunction
+
+  function automatic void drain_receiver();
+    if (receiver_held > 0 && chance(receiver_drain)) receiver_held--;
+  endfunction
+
   // per cycle
 
   function automatic void check_issue(longint at);
@@ -420,8 +454,10 @@ module ifu_tb_issue (
     case (ready_mode)
       READY_HIGH: ready = 1;
       READY_RANDOM: ready = chance(ready_percent);
+      READY_RECEIVER: ready = receiver_held + 2 < receiver_places;
       default: ready = 0;
     endcase
+    if (ready_history[0] && !ready) ready_fell = at;
     ready_history[2] = ready_history[1];
     ready_history[1] = ready_history[0];
     ready_history[0] = ready;
@@ -435,6 +471,7 @@ module ifu_tb_issue (
       check_reads();
       if (dp_issue_valid) begin
         check_issue(at);
+        if (ready_mode == READY_RECEIVER) receive(at);
         if (burst_left > 0) begin
           if (at != burst_next) begin
             fail($sformatf("burst issue came in cycle %0d, expected %0d", at, burst_next));
@@ -447,6 +484,8 @@ module ifu_tb_issue (
         burst_left = 0;
       end
     end
+
+    if (ready_mode == READY_RECEIVER) drain_receiver();
 
     // read ports show in cycle t+2 the entry as it stands in cycle t+1
     for (int port = 0; port < 2; port++) begin

@@ -18,6 +18,8 @@ package ifu_tb_pkg;
   localparam logic [7:0] OP_QUIET = 8'h04;
   localparam logic [7:0] OP_PHASE = 8'h05;
   localparam logic [7:0] OP_ENTRIES = 8'h06;
+  localparam logic [7:0] OP_RECEIVER = 8'h07;
+  localparam logic [7:0] OP_RECEIVER_SEEN = 8'h08;
   localparam logic [7:0] OP_MEM = 8'h10;
   localparam logic [7:0] OP_MEM_BEGIN = 8'h11;
   localparam logic [7:0] OP_MEM_WAIT = 8'h12;
@@ -60,6 +62,7 @@ package ifu_tb_pkg;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_RECEIVER = 3;
 
   localparam int RETIRE_HOLD = 0;
   localparam int RETIRE_AUTO = 1;
@@ -101,6 +104,9 @@ package ifu_tb_pkg;
 
   // threads whose list holds an error, which may stop fetching at any cycle
   bit may_stop [THREADS];
+
+  // between the idle marks, for probes outside the sign-off bench
+  bit idle_window;
 
   longint unsigned random_state;
   bit trace;
