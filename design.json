@@ -38,7 +38,7 @@
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=idle", "+test=config", "+test=memory", "+test=hazard", "+test=blocking",
                  "+test=redirect", "+test=reset", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=random +seed=3"]
+                 "+test=random +seed=3", "+test=single"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ifu_ref.py",

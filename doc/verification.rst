@@ -165,6 +165,14 @@ Runs
        counts and ``STATUS`` from the model.
      - all
      - all of the above
+   * - ``single``
+     - Thread 0 alone with a list of 1,400 descriptors that never conflict: reads of 0x6800 to 0x6FFF and,
+       every eighth, a write of a word of its own above 0x7000. With ``dp_issue_ready`` low for 200 cycles
+       the list is prefetched, and then two issues must come on consecutive cycles. With retires 3 to 6
+       cycles after issue it prints the issue rate and the longest run of back-to-back issues over a
+       2,000-cycle window, and fails below 0.5 per cycle (one issue is allowed for where the window cuts).
+     - one thread at the full descriptor rate
+     -
 
 The R2 and R4 cases run at the 20 entries of the block as built in these runs. The design review asks for
 R4 at 12 and 20 entries, which the next section covers.
@@ -311,8 +319,28 @@ lists in bank pairs 0 to 3 as blocks of four descriptors, armed again block by b
 loads and stores through banks 8 to 15. With the lists spread over all banks the rate falls to about 0.38,
 because the datapath then takes the bank pair that the prefetcher needs about a quarter of the time.
 
-All eleven runs take about 0.4 s of processor time together on the RTL, and sign-off's bench check, with
+All twelve runs take about 0.5 s of processor time together on the RTL, and sign-off's bench check, with
 its build, about 15 s.
+
+The ``single`` run fails on the RTL as built, which holds one pre-decoded descriptor per thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure of ``single``
+     - Measured
+     - Goal
+   * - ``single_thread_desc_rate`` (issues per cycle)
+     - 0.1430
+     - 0.5
+   * - ``single_thread_longest_burst`` (issues)
+     - 1
+     - 2 or more
+
+The thread issues one descriptor every seven cycles. Its slot empties at issue, and only then does the
+next read start over the internal port, through the multiplier and the end address into the slot. The
+burst after prefetch fails in its second cycle (cycle 3017), since nothing stands behind the one slot.
 
 Mutants and coverage
 ====================
@@ -382,6 +410,8 @@ Two mutants survive, and neither changes anything that the interface specificati
 Misses and limits
 =================
 
+* The ``single`` run fails on the RTL as built (0.143 issues per cycle for one thread, no back-to-back
+  issue), as described above. Eight threads hide this in the workload run.
 * The probe build of the idle run fails on the RTL as built: with a descriptor blocked in every slot the
   ``dpf`` gate is open in all 800 idle cycles and the picker's candidate changes in 799 of them.
 * The idle probes read internal names, so they run only in their own build and not in sign-off's bench

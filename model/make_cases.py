@@ -69,7 +69,7 @@ EGRESS_DRAIN, EGRESS_HOLD, EGRESS_SLOW = range(3)
 REDIRECT_IGNORED = 1
 REDIRECT_NOW = 2
 
-MARK_WORKLOAD_START, MARK_WORKLOAD_END, MARK_IDLE_START, MARK_IDLE_END = range(4)
+MARK_WORKLOAD_START, MARK_WORKLOAD_END, MARK_IDLE_START, MARK_IDLE_END, MARK_SINGLE_START, MARK_SINGLE_END = range(6)
 
 CODE_BASE = 0x0000
 LIST_BASE = 0x1000
@@ -83,6 +83,9 @@ FETCH_LEAST = 9950
 DESC_LEAST = 4950
 LOAD_LEAST = 19900
 STORE_LEAST = 9950
+
+# one thread alone must reach the full descriptor rate, less one issue where the window cuts
+SINGLE_LEAST = 5000
 
 
 def record(op, sub=0, a=0, b=0, c=0, d=0, e=0, f=0):
@@ -1450,6 +1453,47 @@ def reset():
     return script
 
 
+def single():
+    """One thread with a long list of independent descriptors: bursts from prefetched descriptors and the issue rate."""
+    script = Script("single", seed=18)
+    rng = script.random
+    script.phase()
+    script.add(ISSUE_READY, sub=READY_LOW)
+    script.add(RETIRE_MODE, sub=RETIRE_HOLD)
+
+    # reads of 0x6800 to 0x6FFF, and every eighth a write of a word of its own above 0x7000
+    chosen = []
+    for position in range(1400):
+        if position % 8 == 7:
+            chosen.append(script.descriptor(0, 0x7000 + 8 * (position // 8), 1, 8, ref.TYPE_WORD, writes=True))
+        else:
+            chosen.append(script.descriptor(0, 0x6800 + rng.randrange(0, 0x700, 8), rng.randrange(1, 32), 8,
+                                            ref.TYPE_WORD))
+    for first in range(len(chosen)):
+        for second in range(first + 1, len(chosen)):
+            assert not ref.is_hazard(chosen[first], chosen[second])
+    script.store_image(script.store_list(LIST_BASE, chosen))
+    identities = script.place_list(0, LIST_BASE, chosen)
+
+    # once the list is prefetched, issues come back to back
+    script.add(WAIT, a=200)
+    script.add(BURST, a=2)
+    script.add(WAIT_ISSUED, a=identities[1], b=100)
+
+    # the rate over 2,000 cycles with entries retired 3 to 6 cycles after issue
+    script.phase()
+    script.add(ISSUE_READY, sub=READY_HIGH)
+    script.add(RETIRE_MODE, sub=RETIRE_AUTO, a=3, b=6)
+    script.add(WAIT, a=200)
+    script.add(MARK, sub=MARK_SINGLE_START)
+    script.add(WAIT, a=2000)
+    script.add(MARK, sub=MARK_SINGLE_END, c=SINGLE_LEAST)
+    script.add(WAIT_ALL_ISSUED, b=12000)
+    script.add(RETIRE, sub=RETIRE_ALL)
+    script.add(WAIT_RETIRED, b=200)
+    return script
+
+
 def random_case(seed):
     script = Script(f"random seed {seed}", seed=100 + seed)
     rng = script.random
@@ -1540,6 +1584,7 @@ CASES = {
     "blocking": blocking,
     "redirect": redirect,
     "reset": reset,
+    "single": single,
 }
 
 

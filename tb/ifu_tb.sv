@@ -163,6 +163,10 @@ module ifu_tb;
   string        file;
   int           seed;
 
+  // single-thread descriptor window
+  longint single_start;
+  longint single_issues;
+
   // workload window
   longint window_start;
   longint window_bundles;
@@ -323,6 +327,24 @@ module ifu_tb;
         check_rate("desc_rate", u_issue.issued_total - window_issues, length, desc_least);
         check_rate("load_rate", u_memory.loads_taken - window_loads, length, load_least);
         check_rate("store_rate", u_memory.stores_taken - window_stores, length, store_least);
+      end
+      4: begin
+        single_start = cycle;
+        single_issues = u_issue.issued_total;
+        u_issue.longest_burst = 0;
+      end
+      5: begin
+        longint count;
+        length = cycle - single_start;
+        count = u_issue.issued_total - single_issues;
+        $display("FIGURE single_thread_window_cycles %0d", length);
+        $display("FIGURE single_thread_desc_rate %0.4f", real'(count) / real'(length));
+        $display("FIGURE single_thread_longest_burst %0d", u_issue.longest_burst);
+        // one issue is allowed for where the window cuts the pattern
+        if ((count + 1) * 10000 < longint'(desc_least) * length) begin
+          fail($sformatf("one thread issued %0d descriptors in %0d cycles, below %0d.%04d per cycle", count, length,
+                         desc_least / 10000, desc_least % 10000));
+        end
       end
       2: begin
         hold_buses(1);
@@ -563,6 +585,8 @@ module ifu_tb;
     for (int position = 0; position < SCRIPT_LENGTH; position++) begin
       script[position] = 0;
     end
+    single_start = 0;
+    single_issues = 0;
     window_start = 0;
     window_bundles = 0;
     window_issues = 0;

@@ -70,6 +70,9 @@ module ifu_tb_issue (
   bit          rearm [THREADS];
 
   longint issued_total;
+  longint last_issue;
+  int     current_burst;
+  int     longest_burst;
 
   initial begin
     clear_lists();
@@ -114,6 +117,9 @@ module ifu_tb_issue (
       rearm[thread] = 0;
     end
     issued_total = 0;
+    last_issue = -10;
+    current_burst = 0;
+    longest_burst = 0;
     dp_issue_ready = 0;
     dp_retire_valid = 0;
     dp_retire_index = 0;
@@ -361,6 +367,9 @@ module ifu_tb_issue (
     content_known[entry] = 1;
     record_issued[record] = 1;
     issued_total++;
+    current_burst = last_issue == at - 1 ? current_burst + 1 : 1;
+    if (current_burst > longest_burst) longest_burst = current_burst;
+    last_issue = at;
     read_index[0] = entry;
     if (retire_mode == RETIRE_AUTO) begin
       retire_t item;
