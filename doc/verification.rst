@@ -40,10 +40,12 @@ a result.
        start, jump or resume address, with the content of memory, that no old-path bundle follows a redirect
        and that no thread fetches while idle, halted or waiting on a low channel.
    * - Descriptors
-     - Drives ``dp_issue_ready``, retires and both read ports, and has the same receiver mode. Each issue must be the next descriptor of its
-       thread, go into the lowest free entry, and obey the hazard and reservation rules as the entries stood
-       in the decision cycle, with retires freeing entries two cycles after they are sampled. The read ports
-       are checked two cycles after each index, and the content of each issued entry against the model.
+     - Drives ``dp_issue_ready``, retires and both read ports, and has the same receiver mode. Each issue
+       must be the next descriptor of its thread, go into the lowest free entry, and obey the hazard and
+       reservation rules as the entries stood in the decision cycle, with retires freeing entries two
+       cycles after they are sampled. The read ports are checked two cycles after each index, and the
+       content of each issued entry against the model. A free entry reads its last content, or 0 when the
+       script says so (see below).
    * - Router
      - Sends packets only with ingress credits, keeps a 4-word egress buffer and returns a credit for each
        word it frees. It checks every reply, that the block never overfills the router's buffer, and that it
@@ -207,6 +209,20 @@ a change of them makes the build fail rather than pass.
 With blocked slots the prefetch unit stays clocked and the picker moves a new candidate onto the
 comparators every cycle, so the probe build fails on the RTL as built. The activity that the idle power
 script takes from this run therefore includes the blocked slots.
+
+Read ports on free entries
+==========================
+
+The interface has the read ports show a free entry's last content. A change of the register file under
+way writes the lowest free entry at every check, whether or not the candidate issues, and so makes a read
+port show 0 for a free entry instead. The model holds the rule as ``ifu_ref.FREE_ENTRY_READS_ZERO`` (not
+set, as the interface stands), and the first record of every script carries it to the bench.
+``model/make_cases.py --free-entries-read-zero`` writes the scripts for the other rule. The entry counts
+as free in cycle t+1 when its retire was sampled in cycle t-1 or earlier, so with a retire of entry 4
+sampled in cycle 10 a read sampled in cycle 10 shows the descriptor and one sampled in cycle 11 shows 0.
+With the scripts for one rule, the RTL built for the other fails ``hazard`` at its first read of a
+retired entry (cycle 167) in both directions. When the interface changes, the model's setting changes
+with it and the scripts are written again.
 
 Descriptor lists in the reference model
 =======================================

@@ -78,6 +78,9 @@ DATA_BASE = 0x2000
 # register file entries the scripts are written for, DESC_ENTRIES as built unless --entries says otherwise
 entry_count = ref.DESC_ENTRIES
 
+# the read port rule for free entries that the scripts are written for
+free_reads_zero = ref.FREE_ENTRY_READS_ZERO
+
 # sustained rates of the specification in parts per ten thousand, with the measurement's margin
 FETCH_LEAST = 9950
 DESC_LEAST = 4950
@@ -115,7 +118,7 @@ class Script:
         self.tag = 0
         self.phase_number = 0
         self.lists = ref.StartedLists()
-        self.add(ENTRIES, a=self.entries)
+        self.add(ENTRIES, a=self.entries, b=1 if free_reads_zero else 0)
 
     def add(self, *fields, **named):
         self.records.append(record(*fields, **named))
@@ -1594,9 +1597,13 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3])
     parser.add_argument("--entries", type=int, default=ref.DESC_ENTRIES, choices=range(12, 21),
                         help="register file entries of the design, DESC_ENTRIES")
+    parser.add_argument("--free-entries-read-zero", action="store_true",
+                        help="write the scripts for read ports that show 0 for a free entry")
     arguments = parser.parse_args()
     global entry_count
+    global free_reads_zero
     entry_count = arguments.entries
+    free_reads_zero = ref.FREE_ENTRY_READS_ZERO or arguments.free_entries_read_zero
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     scripts = [(name, build()) for name, build in CASES.items()]

@@ -390,6 +390,7 @@ module ifu_tb;
         if (a != entries) begin
           fail($sformatf("%s was written for %0d register file entries, the bench is set for %0d", file, a, entries));
         end
+        u_issue.free_reads_zero = b[0];
       end
 
       OP_RECEIVER: begin

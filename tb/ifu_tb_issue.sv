@@ -55,6 +55,7 @@ module ifu_tb_issue (
   logic [127:0] read_expected [2];
   bit           read_checked [2];
   int           read_previous [2];
+  bit           free_reads_zero;
 
   int     burst_requested;
   int     burst_left;
@@ -103,6 +104,7 @@ module ifu_tb_issue (
       read_checked[port] = 0;
       read_previous[port] = 0;
     end
+    free_reads_zero = 0;
     burst_requested = 0;
     burst_left = 0;
     burst_next = 0;
@@ -496,11 +498,15 @@ module ifu_tb_issue (
 
     if (ready_mode == READY_RECEIVER) drain_receiver();
 
-    // read ports show in cycle t+2 the entry as it stands in cycle t+1
+    // read ports show in cycle t+2 the entry as it stands in cycle t+1, where a retire sampled in
+    // cycle s has freed it from cycle s+2
     for (int port = 0; port < 2; port++) begin
       int index;
       index = read_previous[port];
       if (index >= entries) begin
+        read_expected[port] = 0;
+        read_checked[port] = live;
+      end else if (free_reads_zero && (!entry_valid[index] || entry_retired[index] <= at - 2)) begin
         read_expected[port] = 0;
         read_checked[port] = live;
       end else begin

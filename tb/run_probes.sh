@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Idle run with the probes of tb/ifu_tb_probe.sv: tb/run_probes.sh [RTL folder, rtl unless given]
+# Idle run with the probes of tb/ifu_tb_probe.sv: tb/run_probes.sh [RTL folder] [idle script]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 OUT=build/probes
 RTL_FOLDER="${1:-rtl}"
+SCRIPT="${2:-tests/cases/idle.hex}"
 
 for tool in verilator python3; do
   command -v "$tool" > /dev/null || { echo "run_probes: $tool is not installed"; exit 1; }
@@ -37,7 +38,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 log="$OUT/idle.log"
-timeout 120 "$OUT/obj/bench" +verilator+seed+1 +test=idle +period_ns=1.136 > "$log" 2>&1 || true
+timeout 120 "$OUT/obj/bench" +verilator+seed+1 +test=idle "+script=$SCRIPT" +period_ns=1.136 > "$log" 2>&1 || true
 grep -E 'PROBE|BENCH FAIL' "$log" | head -12 || true
 if ! grep -q '^PROBE idle_cycles' "$log"; then
   echo "run_probes: FAIL, the idle window was never probed"
