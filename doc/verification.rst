@@ -172,7 +172,7 @@ Runs
        every eighth, a write of a word of its own above 0x7000. With ``dp_issue_ready`` low for 200 cycles
        the list is prefetched, and then two issues must come on consecutive cycles. With retires 3 to 6
        cycles after issue it prints the issue rate and the longest run of back-to-back issues over a
-       2,000-cycle window, and fails below 0.5 per cycle (one issue is allowed for where the window cuts).
+       2,000-cycle window, after the longest such run from the prefetched list, and fails below 0.5 per cycle (one issue is allowed for where the window cuts).
      - one thread at the full descriptor rate
      -
 
@@ -350,7 +350,7 @@ The ``single`` run fails on the RTL as built, which holds one pre-decoded descri
    * - ``single_thread_desc_rate`` (issues per cycle)
      - 0.1430
      - 0.5
-   * - ``single_thread_longest_burst`` (issues)
+   * - ``single_thread_prefetched_burst`` (issues back to back after prefetch)
      - 1
      - 2 or more
 

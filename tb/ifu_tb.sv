@@ -329,6 +329,7 @@ module ifu_tb;
         check_rate("store_rate", u_memory.stores_taken - window_stores, length, store_least);
       end
       4: begin
+        $display("FIGURE single_thread_prefetched_burst %0d", u_issue.longest_burst);
         single_start = cycle;
         single_issues = u_issue.issued_total;
         u_issue.longest_burst = 0;
