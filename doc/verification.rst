@@ -361,8 +361,12 @@ burst after prefetch fails in its second cycle (cycle 3017), since nothing stand
 Mutants and coverage
 ====================
 
-These figures come from ``signoff run signoff/ifu.toml --only mutants,coverage -j 4`` at commit 72715e5,
-with 20 register file entries. No line or branch is excluded and no module is kept from mutation.
+These figures come from ``signoff run signoff/ifu.toml --only mutants,coverage -j 3`` at commit 34be0b0,
+with 20 register file entries. No line or branch is excluded and no module is kept from mutation. Both
+checks need every run to pass without a mutant, and the ``single`` run fails on the RTL as built, so they
+were run on an exported copy of that commit whose ``design.json`` leaves out ``single``. On the checkout
+itself both checks stop with an error until ``single`` passes. The figures and the two survivors are the
+same as at commit 72715e5.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +431,8 @@ Misses and limits
 =================
 
 * The ``single`` run fails on the RTL as built (0.143 issues per cycle for one thread, no back-to-back
-  issue), as described above. Eight threads hide this in the workload run.
+  issue), as described above. Eight threads hide this in the workload run. While it fails, sign-off's
+  coverage, mutant and gate-level checks stop at their run without mutants and judge nothing else.
 * The probe build of the idle run fails on the RTL as built: with a descriptor blocked in every slot the
   ``dpf`` gate is open in all 800 idle cycles and the picker's candidate changes in 799 of them.
 * The idle probes read internal names, so they run only in their own build and not in sign-off's bench
