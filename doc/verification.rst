@@ -241,7 +241,7 @@ Checks seen failing
 ===================
 
 Each check added for the second review of the plan was run once against a bad input, on copies of the
-RTL in ``build/`` that were then deleted.
+RTL in ``build/``, which the repository does not keep.
 
 .. list-table::
    :header-rows: 1
