@@ -163,6 +163,10 @@ module ifu_tb;
   string        file;
   int           seed;
 
+  // single-thread descriptor window
+  longint single_start;
+  longint single_issues;
+
   // workload window
   longint window_start;
   longint window_bundles;
@@ -324,12 +328,33 @@ module ifu_tb;
         check_rate("load_rate", u_memory.loads_taken - window_loads, length, load_least);
         check_rate("store_rate", u_memory.stores_taken - window_stores, length, store_least);
       end
+      4: begin
+        $display("FIGURE single_thread_prefetched_burst %0d", u_issue.longest_burst);
+        single_start = cycle;
+        single_issues = u_issue.issued_total;
+        u_issue.longest_burst = 0;
+      end
+      5: begin
+        longint count;
+        length = cycle - single_start;
+        count = u_issue.issued_total - single_issues;
+        $display("FIGURE single_thread_window_cycles %0d", length);
+        $display("FIGURE single_thread_desc_rate %0.4f", real'(count) / real'(length));
+        $display("FIGURE single_thread_longest_burst %0d", u_issue.longest_burst);
+        // one issue is allowed for where the window cuts the pattern
+        if ((count + 1) * 10000 < longint'(desc_least) * length) begin
+          fail($sformatf("one thread issued %0d descriptors in %0d cycles, below %0d.%04d per cycle", count, length,
+                         desc_least / 10000, desc_least % 10000));
+        end
+      end
       2: begin
         hold_buses(1);
+        idle_window = 1;
         $display("FIGURE idle_start_ns %0.3f", $realtime);
       end
       default: begin
         hold_buses(0);
+        idle_window = 0;
         $display("FIGURE idle_end_ns %0.3f", $realtime);
       end
     endcase
@@ -365,6 +390,29 @@ module ifu_tb;
       OP_ENTRIES: begin
         if (a != entries) begin
           fail($sformatf("%s was written for %0d register file entries, the bench is set for %0d", file, a, entries));
+        end
+        u_issue.free_reads_zero = b[0];
+      end
+
+      OP_RECEIVER: begin
+        if (sub == 0) u_fetch.set_receiver(a, int'(b));
+        else u_issue.set_receiver(a, int'(b));
+      end
+      OP_RECEIVER_SEEN: begin
+        string side;
+        int filled;
+        int held;
+        side = "issue";
+        if (sub == 0) side = "decode";
+        filled = sub == 0 ? u_fetch.receiver_filled : u_issue.receiver_filled;
+        held = sub == 0 ? u_fetch.receiver_held : u_issue.receiver_held;
+        $display("FIGURE %s_receiver_filled %0d", side, filled);
+        if (filled < a) begin
+          fail($sformatf("the %s receiver filled %0d times, fewer than %0d, so ready seldom fell with two arrivals to come",
+                         side, filled, a));
+        end
+        if (b != 0 && held != int'(b) - 1) begin
+          fail($sformatf("the %s receiver holds %0d, expected %0d", side, held, int'(b) - 1));
         end
       end
 
@@ -539,6 +587,8 @@ module ifu_tb;
     for (int position = 0; position < SCRIPT_LENGTH; position++) begin
       script[position] = 0;
     end
+    single_start = 0;
+    single_issues = 0;
     window_start = 0;
     window_bundles = 0;
     window_issues = 0;

@@ -38,6 +38,11 @@ module ifu_tb_issue (
   int     ready_mode;
   bit     hold_buses;
   int     ready_percent;
+  int     receiver_places;
+  int     receiver_drain;
+  int     receiver_held;
+  int     receiver_filled;
+  longint ready_fell;
   bit     ready_history [3];
   int     retire_mode;
   int     retire_shortest;
@@ -50,6 +55,7 @@ module ifu_tb_issue (
   logic [127:0] read_expected [2];
   bit           read_checked [2];
   int           read_previous [2];
+  bit           free_reads_zero;
 
   int     burst_requested;
   int     burst_left;
@@ -65,6 +71,9 @@ module ifu_tb_issue (
   bit          rearm [THREADS];
 
   longint issued_total;
+  longint last_issue;
+  int     current_burst;
+  int     longest_burst;
 
   initial begin
     clear_lists();
@@ -77,6 +86,11 @@ module ifu_tb_issue (
     end
     ready_mode = READY_LOW;
     ready_percent = 100;
+    receiver_places = 0;
+    receiver_drain = 0;
+    receiver_held = 0;
+    receiver_filled = 0;
+    ready_fell = 0;
     for (int i = 0; i < 3; i++) ready_history[i] = 0;
     retire_mode = RETIRE_HOLD;
     retire_shortest = 0;
@@ -90,6 +104,7 @@ module ifu_tb_issue (
       read_checked[port] = 0;
       read_previous[port] = 0;
     end
+    free_reads_zero = 0;
     burst_requested = 0;
     burst_left = 0;
     burst_next = 0;
@@ -104,6 +119,9 @@ module ifu_tb_issue (
       rearm[thread] = 0;
     end
     issued_total = 0;
+    last_issue = -10;
+    current_burst = 0;
+    longest_burst = 0;
     dp_issue_ready = 0;
     dp_retire_valid = 0;
     dp_retire_index = 0;
@@ -267,6 +285,30 @@ module ifu_tb_issue (
     end
   endfunction
 
+  // A receiver of receiver_places that lowers ready when only two places are free at the start of a
+  // cycle, which is exactly the room for the two issues that can still arrive while ready is low.
+  function automatic void set_receiver(int places, int drain);
+    ready_mode = READY_RECEIVER;
+    receiver_places = places;
+    receiver_drain = drain;
+    receiver_held = 0;
+    receiver_filled = 0;
+  endfunction
+
+  function automatic void receive(longint at);
+    if (receiver_held >= receiver_places) begin
+      fail($sformatf("issue arrived with all %0d places of the receiver full, ready low since cycle %0d",
+                     receiver_places, ready_fell));
+      return;
+    end
+    receiver_held++;
+    if (receiver_held == receiver_places) receiver_filled++;
+  endfunction
+
+  function automatic void drain_receiver();
+    if (receiver_held > 0 && chance(receiver_drain)) receiver_held--;
+  endfunction
+
   // per cycle
 
   function automatic void check_issue(longint at);
@@ -327,6 +369,9 @@ module ifu_tb_issue (
     content_known[entry] = 1;
     record_issued[record] = 1;
     issued_total++;
+    current_burst = last_issue == at - 1 ? current_burst + 1 : 1;
+    if (current_burst > longest_burst) longest_burst = current_burst;
+    last_issue = at;
     read_index[0] = entry;
     if (retire_mode == RETIRE_AUTO) begin
       retire_t item;
@@ -420,8 +465,10 @@ module ifu_tb_issue (
     case (ready_mode)
       READY_HIGH: ready = 1;
       READY_RANDOM: ready = chance(ready_percent);
+      READY_RECEIVER: ready = receiver_held + 2 < receiver_places;
       default: ready = 0;
     endcase
+    if (ready_history[0] && !ready) ready_fell = at;
     ready_history[2] = ready_history[1];
     ready_history[1] = ready_history[0];
     ready_history[0] = ready;
@@ -435,6 +482,7 @@ module ifu_tb_issue (
       check_reads();
       if (dp_issue_valid) begin
         check_issue(at);
+        if (ready_mode == READY_RECEIVER) receive(at);
         if (burst_left > 0) begin
           if (at != burst_next) begin
             fail($sformatf("burst issue came in cycle %0d, expected %0d", at, burst_next));
@@ -448,11 +496,17 @@ module ifu_tb_issue (
       end
     end
 
-    // read ports show in cycle t+2 the entry as it stands in cycle t+1
+    if (ready_mode == READY_RECEIVER) drain_receiver();
+
+    // read ports show in cycle t+2 the entry as it stands in cycle t+1, where a retire sampled in
+    // cycle s has freed it from cycle s+2
     for (int port = 0; port < 2; port++) begin
       int index;
       index = read_previous[port];
       if (index >= entries) begin
+        read_expected[port] = 0;
+        read_checked[port] = live;
+      end else if (free_reads_zero && (!entry_valid[index] || entry_retired[index] <= at - 2)) begin
         read_expected[port] = 0;
         read_checked[port] = live;
       end else begin
