@@ -392,6 +392,11 @@ free register file entry. ``dp_issue_valid`` follows in the next cycle. A descri
 in its slot, and the picker moves on to the next thread after every choice, so one thread's blocked descriptor never holds back
 another thread's. Issue order is kept within each thread.
 
+A descriptor refused for a hazard or by the reservation is marked blocked, and the picker passes over it until
+an entry is freed, because only a freed entry can remove the cause. A descriptor that did not issue only because
+``dp_issue_ready`` was low is not blocked. When every full slot is blocked, no descriptor is checked until a
+retire is sampled or a slot fills.
+
 Descriptor format
 -----------------
 
@@ -475,6 +480,12 @@ its thread, and ``dp_issue_ready`` was high in cycle t-1. The entry written in c
 the next candidate in cycle t+1, so dependent descriptors can issue on consecutive cycles when the first
 does not conflict with the second.
 
+The entry that the next issue would take, the lowest-numbered free one, is known before the check. While a
+candidate is checked, that entry is written with the candidate whether or not it issues, and only its valid
+bit depends on the check. A free entry can therefore hold a descriptor that was checked and did not issue.
+Such a descriptor is checked again later and issues in its turn, and nothing at the ports shows the earlier
+copy.
+
 Retire and read ports
 ---------------------
 
@@ -482,9 +493,11 @@ A retire sampled in cycle t frees its entry at the end of cycle t+1. From cycle 
 counts for hazards or for the reservation, and an issue decided in cycle t+2 can reuse it. A retire of an
 entry that is not valid, or of an index of ``DESC_ENTRIES`` or above, is ignored.
 
-A read port samples its index in cycle t and shows the entry's content, as it stands in cycle t+1, in
-cycle t+2. An index of ``DESC_ENTRIES`` or above reads 0. An entry that has never been written since
-power-up reads an unknown value.
+A read port samples its index in cycle t and shows in cycle t+2 the content of that entry as it stands in
+cycle t+1. A read port shows 0 for an entry that is free in cycle t+1 and for an index of ``DESC_ENTRIES`` or
+above, so after a reset every read shows 0 until an entry is issued. For example, with a retire of entry 4
+sampled in cycle 10, a read of entry 4 sampled in cycle 10 shows the descriptor in cycle 12, and one sampled
+in cycle 11 shows 0 in cycle 13.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +511,11 @@ power-up reads an unknown value.
    * - Two candidates for one free entry
      - Only one descriptor issues in a cycle.
    * - Dependent descriptors of one thread or of two threads
-     - The second waits until the first is retired, whatever their threads.
+     - The second waits until the first is retired, whatever their threads. It is blocked after its first
+       refusal and checked again from the cycle after a retire is sampled, so with the first descriptor's
+       retire sampled in cycle t it can issue in cycle t+2.
+   * - Read of a free entry
+     - Shows 0, even when the entry holds a descriptor that was checked and not issued.
 
 Throughput: with four or more threads whose lists hold descriptors that do not conflict, and retires
 keeping entries free, one descriptor issues every two cycles, with bursts of one every cycle from full
@@ -641,5 +658,7 @@ address, data and index ports.
 In idle only the control state stays clocked: the thread states, the fabric link's pointers and credit
 counters and its credit output register, the valid, age and ready bits of the memory port queues, the
 register file's valid bits, the registered inputs, the reset registers and the clock-gate enable registers.
+The same holds when threads wait with descriptors blocked in their slots by a hazard or by the reservation,
+since a blocked descriptor is not checked.
 Credits returned by the router during idle are counted, and a read packet that arrives ends the idle
 period.

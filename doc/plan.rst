@@ -122,6 +122,16 @@ one full slot per cycle in rotation, and the hazard check and issue decision tak
 entry written at issue is checked against the next candidate in the following cycle, so no bypass is
 needed.
 
+The picker and the lowest free entry are registered, so the entry that a check would fill is known at the
+start of the cycle. Its clock gate opens whenever a candidate is checked, and the entry and its column of
+the hazard table take the candidate whether or not it issues. The hazard result then only reaches the
+ungated valid bits, the entry counts, the issue output registers and the slot that is taken, all of them
+flop inputs, so the loop never ends at a clock gate against its early clock. A slot refused for a hazard or
+by the reservation is marked blocked until a retire frees an entry, and the picker passes over blocked
+slots, so a tile whose threads all wait on hazards checks nothing and switches no comparator. A retire
+sampled in cycle t clears the blocked marks in cycle t+1, in time for the pick that makes the candidate of
+cycle t+2.
+
 Timing budget
 =============
 
@@ -222,7 +232,8 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - fetch, tags, both way SRAMs
    * - ``dpf``
      - unit
-     - a list or slot not empty, a read in flight, or a register write
+     - a read can start, a read is in flight, an unblocked full slot can be taken, the register file's picker
+       has a candidate, a fault is reported, or a register write
      - prefetch and pre-decode
    * - ``cfg``
      - unit
@@ -234,11 +245,11 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - banks and column registers
    * - register file entry
      - activity
-     - this cycle's issue writes this entry
+     - a candidate is checked and this is the lowest free entry
      - the entry's data flops (valid bits stay ungated)
    * - register file read port
      - activity
-     - the index changes, or an issue writes an entry
+     - the index changes, or an issue or a retire changes an entry's valid bit
      - the port's 128-bit output register
    * - memory port queue entry
      - activity
@@ -254,7 +265,7 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - one of the four ingress buffer words (pointers and credit counters stay ungated)
    * - register file tables
      - activity
-     - a slot fills, an entry is written or retired
+     - a slot fills, a candidate is checked, or an entry is retired
      - the slot-by-entry hazard table and the per-thread entry counts
    * - thread events
      - activity
