@@ -1,6 +1,6 @@
-// Descriptor read port. The output register has its own clock gate, which opens when the index
-// differs from the last cycle's or an entry was written at the last edge, since only then can
-// the selected content change.
+// Descriptor read port. A free entry reads 0. The output register has its own clock gate, which
+// opens when the index differs from the last cycle's or a valid bit changed at the last edge,
+// since only then can the shown value change.
 module drf_read_port #(
   parameter DESC_ENTRIES = 16
 ) (
@@ -8,7 +8,8 @@ module drf_read_port #(
   input  wire                        rst_n,
   input  wire                        scan_en,
   input  wire [4:0]                  index,
-  input  wire                        entry_written,
+  input  wire                        valid_changed,
+  input  wire [DESC_ENTRIES-1:0]     valid,
   input  wire [122*DESC_ENTRIES-1:0] entries,
   output wire [127:0]                data
 );
@@ -32,17 +33,17 @@ module drf_read_port #(
       shown_valid <= 1'b1;
   end
 
-  // entry select, 0 above the last entry
+  // entry select, 0 for a free entry and above the last entry
   reg [121:0] selected;
 
   always @(*) begin
     selected = 122'd0;
     for (i = 0; i < DESC_ENTRIES; i = i + 1)
-      selected = selected | (entries[122*i +: 122] & {122{index_held == i[4:0]}});
+      selected = selected | (entries[122*i +: 122] & {122{valid[i] & (index_held == i[4:0])}});
   end
 
   // output register
-  wire load = ~shown_valid | (index_held != index_before) | entry_written;
+  wire load = ~shown_valid | (index_held != index_before) | valid_changed;
   wire gated_clk;
   reg  [121:0] shown;
 

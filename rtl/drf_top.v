@@ -2,9 +2,9 @@
 // picker registers next cycle's candidate thread, rotating over the threads whose slot is full
 // or being filled. A matrix records for every slot and entry whether their word ranges conflict,
 // so each cycle the candidate issues into the lowest free entry when its row shows no valid
-// entry, the reservation allows it and the datapath was ready. That decision also opens the
-// entry's clock gate, so the entry and its matrix column are written at the same edge and the
-// next cycle's candidate is checked against it.
+// entry, the reservation allows it and the datapath was ready. The lowest free entry and its
+// matrix column take the candidate at every check, whether or not it issues, so their gates open
+// from registered state and the hazard result reaches only flop inputs.
 module drf_top #(
   parameter DESC_ENTRIES = 16
 ) (
@@ -45,7 +45,7 @@ module drf_top #(
   wire [122*DESC_ENTRIES-1:0] entries;
   wire [7:0]                  holds_none;
   wire [7:0]                  holds_one;
-  wire [DESC_ENTRIES-1:0]     entry_write;
+  wire [DESC_ENTRIES-1:0]     entry_load;
 
   // port input registers
   reg       issue_ready;
@@ -125,14 +125,14 @@ module drf_top #(
 
   wire fill_meets_candidate = (fill_write | candidate_write) & (fill_first <= candidate_last) & (candidate_first <= dpf_fill_last);
 
-  // The matrix changes only while a slot fills or an entry is written, so it has its own
-  // activity gate. Its enable ends the hazard loop at a gate, as the entry gates do.
-  wire issue;
+  // The matrix changes only while a slot fills or a candidate is checked, so it has its own
+  // activity gate.
+  wire checking;
   wire matrix_clk;
 
   ifu_clock_gate u_matrix_gate (
     .clk         (clk),
-    .enable      (|dpf_slot_fill | issue),
+    .enable      (|dpf_slot_fill | checking),
     .test_enable (scan_en),
     .gated_clk   (matrix_clk)
   );
@@ -166,8 +166,8 @@ module drf_top #(
       always @(posedge matrix_clk) begin
         for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
           if (dpf_slot_fill[s])
-            meets[i] <= entry_write[i] ? fill_meets_candidate : fill_meets_entry[i];
-          else if (entry_write[i])
+            meets[i] <= entry_load[i] ? fill_meets_candidate : fill_meets_entry[i];
+          else if (entry_load[i])
             meets[i] <= slot_meets_candidate[s];
         end
       end
@@ -186,11 +186,13 @@ module drf_top #(
   wire       candidate_holds_none = |(candidate & holds_none);
   wire       reservation_allows = candidate_holds_none | shared_allowed;
 
-  // issue decision, blocked in reset so that no entry is written in its first cycle
+  // Check and issue decision, blocked in reset so that no entry is written in its first cycle.
+  // Only the issue depends on the hazard.
   reg  [DESC_ENTRIES-1:0] lowest_free;
-  assign issue = candidate_ready & ~hazard & reservation_allows & issue_ready & rst_n;
+  assign checking = candidate_ready & reservation_allows & issue_ready & rst_n;
+  wire   issue = checking & ~hazard;
 
-  assign entry_write = lowest_free & {DESC_ENTRIES{issue}};
+  assign entry_load = lowest_free & {DESC_ENTRIES{checking}};
   assign drf_slot_take = candidate & {8{issue}};
 
   reg [4:0] free_index;
@@ -280,7 +282,7 @@ module drf_top #(
       shared_allowed <= 1'b1;
     end
     else begin
-      valid <= (valid & ~release_entry) | entry_write;
+      valid <= (valid & ~release_entry) | (lowest_free & {DESC_ENTRIES{issue}});
       lowest_free <= issue ? lowest_taken : lowest_kept;
       drf_valid_count <= issue ? count_kept + 5'd1 : count_kept;
       if (spare_up & ~spare_down) begin
@@ -294,12 +296,12 @@ module drf_top #(
     end
   end
 
-  // per-thread entry counts, clocked only by an issue, a retire or reset
+  // per-thread entry counts, clocked only by a check, a retire or reset
   wire count_clk;
 
   ifu_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (issue | released | ~rst_n),
+    .enable      (checking | released | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -338,7 +340,7 @@ module drf_top #(
 
       ifu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry_write[e]),
+        .enable      (entry_load[e]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -351,13 +353,25 @@ module drf_top #(
     end
   endgenerate
 
-  // read ports
+  // read ports, reloaded after an issue or a release changes a valid bit
+  reg released_before;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      released_before <= 1'b0;
+    else
+      released_before <= released;
+  end
+
+  wire valid_changed = dp_issue_valid | released_before;
+
   drf_read_port #(.DESC_ENTRIES(DESC_ENTRIES)) u_read0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .index         (dp_desc0_index),
-    .entry_written (dp_issue_valid),
+    .valid_changed (valid_changed),
+    .valid         (valid),
     .entries       (entries),
     .data          (dp_desc0_data)
   );
@@ -367,7 +381,8 @@ module drf_top #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .index         (dp_desc1_index),
-    .entry_written (dp_issue_valid),
+    .valid_changed (valid_changed),
+    .valid         (valid),
     .entries       (entries),
     .data          (dp_desc1_data)
   );
