@@ -36,6 +36,7 @@ module dpf_top (
   output wire [7:0]    dpf_slot_fill,
   output wire [11:0]   dpf_fill_last,
   input  wire [7:0]    drf_slot_take,
+  input  wire [7:0]    drf_slot_blocked,
 
   output reg           dpf_busy
 );
@@ -240,12 +241,17 @@ module dpf_top (
   endgenerate
 
   // The unit gate enable is one cycle late, so busy covers every state that leads to work in
-  // the next cycle, including a count written in this cycle.
+  // the next cycle: a read that can start, a count written in this cycle, a read under way, a
+  // fault report, or a full slot that the register file may take. Blocked slots and lists
+  // behind them do not count, and the register file's own pick term opens the gate for a slot
+  // that a retire unblocks.
+  wire [7:0] slot_takeable = dpf_slot_valid & ~drf_slot_blocked & ~thr_fault;
+
   always @(posedge clk) begin
     if (!rst_n)
       dpf_busy <= 1'b0;
     else
-      dpf_busy <= (|more) | (|write_list_count) | (|pending) | (|dpf_slot_valid);
+      dpf_busy <= (|walk_empty) | (|write_list_count) | (|pending) | dpf_fault_valid | (|slot_takeable);
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Descriptor register file with its issue picker, one-cycle hazard check and read ports. The
 // picker registers next cycle's candidate thread, rotating over the threads whose slot is full
-// or being filled. A matrix records for every slot and entry whether their word ranges conflict,
+// or being filled and not blocked by an earlier refusal. A matrix records for every slot and entry whether their word ranges conflict,
 // so each cycle the candidate issues into the lowest free entry when its row shows no valid
 // entry, the reservation allows it and the datapath was ready. The lowest free entry and its
 // matrix column take the candidate at every check, whether or not it issues, so their gates open
@@ -22,6 +22,8 @@ module drf_top #(
   input  wire [7:0]    dpf_slot_fill,
   input  wire [11:0]   dpf_fill_last,
   output wire [7:0]    drf_slot_take,
+  output wire [7:0]    drf_slot_blocked,
+  output wire          drf_pick,
 
   output reg           dp_issue_valid,
   input  wire          dp_issue_ready,
@@ -70,6 +72,8 @@ module drf_top #(
   // candidate picker, one cycle ahead
   reg  [7:0] candidate;
   reg  [7:0] after_candidate;
+  reg  [7:0] blocked;
+  wire       released;
 
   always @(*) begin
     after_candidate[0] = 1'b0;
@@ -77,7 +81,9 @@ module drf_top #(
       after_candidate[i] = after_candidate[i-1] | candidate[i-1];
   end
 
-  wire [7:0] eligible = (dpf_slot_valid | dpf_slot_fill) & ~thr_fault;
+  // A release in this cycle lifts the blocks for this pick, so a retire sampled in cycle t still
+  // lets a blocked descriptor issue in cycle t+2.
+  wire [7:0] eligible = (dpf_slot_valid | dpf_slot_fill) & ~thr_fault & ~(blocked & {8{~released}});
   wire [7:0] eligible_later = eligible & after_candidate;
   wire [7:0] pick_order = (|eligible_later) ? eligible_later : eligible;
   wire [7:0] next_candidate = pick_order & (~pick_order + 8'd1);
@@ -89,7 +95,9 @@ module drf_top #(
       candidate <= next_candidate;
   end
 
-  wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault);
+  wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault & ~blocked);
+
+  assign drf_pick = (|next_candidate) | (|candidate);
 
   // candidate descriptor and range
   reg [121:0] candidate_data;
@@ -237,7 +245,7 @@ module drf_top #(
   end
 
   wire [DESC_ENTRIES-1:0] release_entry = retire_select & valid & {DESC_ENTRIES{retire_valid & ~retire_fresh}};
-  wire                    released = |release_entry;
+  assign released = |release_entry;
 
   // owner of each entry
   wire [8*DESC_ENTRIES-1:0] owner_select;
@@ -295,6 +303,19 @@ module drf_top #(
       end
     end
   end
+
+  // Blocked slots. A refusal for a hazard or by the reservation can only end when an entry is
+  // released, so the slot is left out of the pick until then. A slot that empties loses its mark.
+  wire refused = candidate_ready & issue_ready & (hazard | ~reservation_allows);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      blocked <= 8'd0;
+    else
+      blocked <= (blocked | (candidate & {8{refused}})) & dpf_slot_valid & {8{~released}};
+  end
+
+  assign drf_slot_blocked = blocked;
 
   // per-thread entry counts, clocked only by a check, a retire or reset
   wire count_clk;

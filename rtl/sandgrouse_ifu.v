@@ -119,6 +119,8 @@ module sandgrouse_ifu #(
   wire [7:0]    dpf_slot_fill;
   wire [11:0]   dpf_fill_last;
   wire [7:0]    drf_slot_take;
+  wire [7:0]    drf_slot_blocked;
+  wire          drf_pick;
   wire [4:0]    drf_valid_count;
 
   // reset distribution
@@ -148,7 +150,7 @@ module sandgrouse_ifu #(
   ifu_unit_gate u_gate_dpf (
     .clk         (clk),
     .rst_entry_n (rst_entry_n),
-    .enable_next (dpf_busy | cfg_wr_valid_next),
+    .enable_next (dpf_busy | cfg_wr_valid_next | drf_pick),
     .test_enable (scan_en),
     .clock_on    (),
     .gated_clk   (dpf_gclk)
@@ -256,6 +258,7 @@ module sandgrouse_ifu #(
     .dpf_slot_fill    (dpf_slot_fill),
     .dpf_fill_last    (dpf_fill_last),
     .drf_slot_take    (drf_slot_take),
+    .drf_slot_blocked (drf_slot_blocked),
     .dpf_busy         (dpf_busy)
   );
 
@@ -263,29 +266,31 @@ module sandgrouse_ifu #(
   drf_top #(
     .DESC_ENTRIES (DESC_ENTRIES)
   ) u_drf (
-    .clk             (clk),
-    .rst_n           (rst_drf_n),
-    .scan_en         (scan_en),
-    .thr_fault       (thr_fault),
-    .dpf_slot_valid  (dpf_slot_valid),
-    .dpf_slot_data   (dpf_slot_data),
-    .dpf_slot_first  (dpf_slot_first),
-    .dpf_slot_last   (dpf_slot_last),
-    .dpf_slot_write  (dpf_slot_write),
-    .dpf_slot_fill   (dpf_slot_fill),
-    .dpf_fill_last   (dpf_fill_last),
-    .drf_slot_take   (drf_slot_take),
-    .dp_issue_valid  (dp_issue_valid),
-    .dp_issue_ready  (dp_issue_ready),
-    .dp_issue_index  (dp_issue_index),
-    .dp_issue_thread (dp_issue_thread),
-    .dp_retire_valid (dp_retire_valid),
-    .dp_retire_index (dp_retire_index),
-    .dp_desc0_index  (dp_desc0_index),
-    .dp_desc0_data   (dp_desc0_data),
-    .dp_desc1_index  (dp_desc1_index),
-    .dp_desc1_data   (dp_desc1_data),
-    .drf_valid_count (drf_valid_count)
+    .clk              (clk),
+    .rst_n            (rst_drf_n),
+    .scan_en          (scan_en),
+    .thr_fault        (thr_fault),
+    .dpf_slot_valid   (dpf_slot_valid),
+    .dpf_slot_data    (dpf_slot_data),
+    .dpf_slot_first   (dpf_slot_first),
+    .dpf_slot_last    (dpf_slot_last),
+    .dpf_slot_write   (dpf_slot_write),
+    .dpf_slot_fill    (dpf_slot_fill),
+    .dpf_fill_last    (dpf_fill_last),
+    .drf_slot_take    (drf_slot_take),
+    .drf_slot_blocked (drf_slot_blocked),
+    .drf_pick         (drf_pick),
+    .dp_issue_valid   (dp_issue_valid),
+    .dp_issue_ready   (dp_issue_ready),
+    .dp_issue_index   (dp_issue_index),
+    .dp_issue_thread  (dp_issue_thread),
+    .dp_retire_valid  (dp_retire_valid),
+    .dp_retire_index  (dp_retire_index),
+    .dp_desc0_index   (dp_desc0_index),
+    .dp_desc0_data    (dp_desc0_data),
+    .dp_desc1_index   (dp_desc1_index),
+    .dp_desc1_data    (dp_desc1_data),
+    .drf_valid_count  (drf_valid_count)
   );
 
   // thread table
