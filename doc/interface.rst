@@ -386,8 +386,11 @@ Descriptors
 
 Each thread has a descriptor list in local memory, set by ``DLIST_ADDR`` and ``DLIST_COUNT``. The prefetcher
 reads the list's descriptors in order, 16 bytes each, computes each one's end address, and places it in the
-thread's pre-decoded slot, which holds one descriptor. An issue picker rotates over the threads with a full
-slot. In one cycle it checks the chosen descriptor and, if it may issue, writes it to the lowest-numbered
+thread's own pre-decoded slot, which holds one descriptor. A thread whose own slot is full or being read can
+read further descriptors into a pool of 4 shared slots, up to all four of them, still in list order. When a
+thread's own slot is taken, its oldest shared slot that is full moves into the own slot at the same edge, so
+the thread can issue again in the next cycle. Every thread keeps its own slot, so no thread is starved of
+prefetch by another's use of the pool. An issue picker rotates over the threads with a full own slot. In one cycle it checks the chosen descriptor and, if it may issue, writes it to the lowest-numbered
 free register file entry. ``dp_issue_valid`` follows in the next cycle. A descriptor that cannot issue stays
 in its slot, and the picker moves on to the next thread after every choice, so one thread's blocked descriptor never holds back
 another thread's. Issue order is kept within each thread.
@@ -453,7 +456,10 @@ a BF16 read at 0x7FC0 of length 40 and stride 2 ends at 0x800F, which is an erro
 A descriptor is an error when its length is 0 (code 1), its end is above 0x7FFF (code 2, which includes a
 base above 0x7FFF), or its thread field differs from the list's thread (code 3). The first of these in
 that order gives the code. An error descriptor is not issued. Its thread goes to the fault state with the
-code in ``THREAD_STATE``, its list is cleared and its slot emptied.
+code in ``THREAD_STATE``, its list is cleared and its slots emptied. An error is acted on only when its
+descriptor reaches the thread's own slot, so every descriptor ahead of it in the list issues first. Reads of
+descriptors after it that are already under way are dropped when they return, and no descriptor after it
+issues.
 
 Register file entry
 -------------------
@@ -517,9 +523,11 @@ in cycle 11 shows 0 in cycle 13.
    * - Read of a free entry
      - Shows 0, even when the entry holds a descriptor that was checked and not issued.
 
-Throughput: with four or more threads whose lists hold descriptors that do not conflict, and retires
-keeping entries free, one descriptor issues every two cycles, with bursts of one every cycle from full
-slots. The prefetcher only takes bank pairs that the datapath leaves free, so the lists must lie in banks
+Throughput: with any number of threads whose lists hold descriptors that do not conflict, and retires
+keeping entries free, one descriptor issues every two cycles, which is the rate at which the internal port
+takes descriptor reads. One thread alone reaches it too, and issues in bursts of one every cycle from its
+own slot and the shared slots it fills, up to five descriptors. With eight threads a burst can take every
+own slot in turn. The prefetcher only takes bank pairs that the datapath leaves free, so the lists must lie in banks
 that the datapath's traffic of the moment does not use. A descriptor that can issue waits at most seven
 cycles for the picker.
 

@@ -60,7 +60,8 @@ Units
      - Thread program counters, fetch picker, tag check, two way wrappers, fill, output buffer, redirect kill.
    * - Descriptor prefetch
      - ``dpf_top``
-     - Descriptor lists, 128-bit reads, two-stage multiplier, end address and errors, one slot per thread.
+     - Descriptor lists, 128-bit reads, two-stage multiplier, end address and errors, one own slot per thread
+       and a pool of four shared slots.
    * - Descriptor register file
      - ``drf_top``
      - ``DESC_ENTRIES`` entries of 128 bits, issue picker, one-cycle hazard check and issue, retire, two read ports.
@@ -117,7 +118,19 @@ Descriptors
 -----------
 
 The prefetcher reads a descriptor over the internal port, multiplies (length - 1) by the stride in two
-stages, adds base and element size, checks for errors and fills the thread's slot. The issue picker takes
+stages, adds base and element size, checks for errors and fills the thread's slot. From the cycle a read is
+chosen to the cycle its descriptor can issue takes seven cycles, and the internal port takes a descriptor
+read every second cycle, so a thread with one slot could issue only one descriptor in seven cycles. Each
+thread therefore has its own slot and can also read ahead into a pool of four shared slots, which keeps
+four reads in flight, enough for one descriptor every two cycles from a single thread. The read's tag names
+its destination slot (0 to 7 own, 8 to 11 shared). A shared slot remembers its thread and which other
+shared slots of that thread are older. When the own slot is taken, or when it is empty, the oldest full
+shared slot of the thread moves into it at that edge, together with its row of the hazard table, and the
+picker is told in the same cycle so that the thread can be the next candidate. An error in a shared slot
+travels with it and is reported only from the own slot, after the older descriptors have issued. Reads
+of a faulted thread that are still under way keep their shared slots until they return and are then
+dropped, so a slot is never reused while a read into it is outstanding. The walker serves threads that need
+their own slot filled before reads into the pool, in rotation in both cases. The issue picker takes
 one full slot per cycle in rotation, and the hazard check and issue decision take that one cycle. The
 entry written at issue is checked against the next candidate in the following cycle, so no bypass is
 needed.
