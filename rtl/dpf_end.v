@@ -9,13 +9,14 @@ module dpf_end (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        return_valid,
+  input  wire [3:0]  return_slot,
   input  wire [2:0]  return_thread,
   input  wire [15:0] base,
   input  wire [15:0] length,
   input  wire [15:0] stride,
   input  wire [1:0]  element_type,
   input  wire [2:0]  owner,
-  output reg  [7:0]  finish,
+  output reg  [11:0] finish,
   output wire [14:0] end_address,
   output wire [1:0]  error_code
 );
@@ -74,13 +75,13 @@ module dpf_end (
     stage_wrong_thread <= owner != return_thread;
   end
 
-  wire [7:0] return_select = 8'd1 << return_thread;
+  wire [11:0] return_select = 12'd1 << return_slot;
 
   always @(posedge clk) begin
     if (!rst_n)
-      finish <= 8'd0;
+      finish <= 12'd0;
     else
-      finish <= return_select & {8{return_valid}};
+      finish <= return_select & {12{return_valid}};
   end
 
   // Second stage: low 15 bits of the end address. The register file compares them in this

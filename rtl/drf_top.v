@@ -16,13 +16,18 @@ module drf_top #(
 
   input  wire [7:0]    dpf_slot_valid,
   input  wire [1023:0] dpf_slot_data,
-  input  wire [95:0]   dpf_slot_first,
-  input  wire [95:0]   dpf_slot_last,
-  input  wire [7:0]    dpf_slot_write,
-  input  wire [7:0]    dpf_slot_fill,
+  input  wire [143:0]  dpf_slot_first,
+  input  wire [143:0]  dpf_slot_last,
+  input  wire [11:0]   dpf_slot_write,
+  input  wire [11:0]   dpf_slot_fill,
   input  wire [11:0]   dpf_fill_last,
+  input  wire [7:0]    dpf_slot_refill,
+  input  wire [7:0]    dpf_move_thread,
+  input  wire [3:0]    dpf_move_source,
+  input  wire          dpf_move_now,
   output wire [7:0]    drf_slot_take,
   output wire [7:0]    drf_slot_blocked,
+  output wire [7:0]    drf_candidate,
   output wire          drf_pick,
 
   output reg           dp_issue_valid,
@@ -83,7 +88,7 @@ module drf_top #(
 
   // A release in this cycle lifts the blocks for this pick, so a retire sampled in cycle t still
   // lets a blocked descriptor issue in cycle t+2.
-  wire [7:0] eligible = (dpf_slot_valid | dpf_slot_fill) & ~thr_fault & ~(blocked & {8{~released}});
+  wire [7:0] eligible = (dpf_slot_valid | dpf_slot_fill[7:0] | dpf_slot_refill) & ~thr_fault & ~(blocked & {8{~released}});
   wire [7:0] eligible_later = eligible & after_candidate;
   wire [7:0] pick_order = (|eligible_later) ? eligible_later : eligible;
   wire [7:0] next_candidate = pick_order & (~pick_order + 8'd1);
@@ -98,6 +103,7 @@ module drf_top #(
   wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault & ~blocked);
 
   assign drf_pick = (|next_candidate) | (|candidate);
+  assign drf_candidate = candidate;
 
   // candidate descriptor and range
   reg [121:0] candidate_data;
@@ -125,7 +131,7 @@ module drf_top #(
   always @(*) begin
     fill_first = 12'd0;
     fill_write = 1'b0;
-    for (i = 0; i < 8; i = i + 1) begin
+    for (i = 0; i < 12; i = i + 1) begin
       fill_first = fill_first | (dpf_slot_first[12*i +: 12] & {12{dpf_slot_fill[i]}});
       fill_write = fill_write | (dpf_slot_write[i] & dpf_slot_fill[i]);
     end
@@ -133,24 +139,37 @@ module drf_top #(
 
   wire fill_meets_candidate = (fill_write | candidate_write) & (fill_first <= candidate_last) & (candidate_first <= dpf_fill_last);
 
-  // The matrix changes only while a slot fills or a candidate is checked, so it has its own
-  // activity gate.
+  // The matrix changes only while a slot fills or moves or a candidate is checked, so it has
+  // its own activity gate. A move is known for certain only with the issue, so the gate opens
+  // for every possible move.
   wire checking;
   wire matrix_clk;
 
   ifu_clock_gate u_matrix_gate (
     .clk         (clk),
-    .enable      (|dpf_slot_fill | checking),
+    .enable      (|dpf_slot_fill | checking | (|dpf_move_thread)),
     .test_enable (scan_en),
     .gated_clk   (matrix_clk)
   );
 
   // Hazard matrix, one bit per slot and entry, set when their word ranges overlap and one of
   // them writes. A slot's row is computed as the slot fills and an entry's column as the entry
-  // is written, so the check itself only selects the candidate's row of valid entries.
-  wire [DESC_ENTRIES-1:0] fill_meets_entry;
-  wire [7:0]              slot_meets_candidate;
-  wire [7:0]              slot_hazard;
+  // is written, so the check itself only selects the candidate's row of valid entries. Shared
+  // slots have rows too, and a row moves with its descriptor into the own slot.
+  wire [DESC_ENTRIES-1:0]    fill_meets_entry;
+  wire [11:0]                slot_meets_candidate;
+  wire [7:0]                 slot_hazard;
+  wire [12*DESC_ENTRIES-1:0] rows;
+  wire [7:0]                 move_into = dpf_move_thread & ({8{dpf_move_now}} | drf_slot_take);
+  reg  [DESC_ENTRIES-1:0]    moved_row;
+
+  always @(*) begin
+    moved_row = {DESC_ENTRIES{1'b0}};
+    for (i = 0; i < 4; i = i + 1)
+      moved_row = moved_row | (rows[DESC_ENTRIES*(8+i) +: DESC_ENTRIES] & {DESC_ENTRIES{dpf_move_source[i]}});
+  end
+
+  wire moved_meets_candidate = |(slot_meets_candidate[11:8] & dpf_move_source);
 
   genvar e;
   generate
@@ -164,23 +183,39 @@ module drf_top #(
 
   genvar s;
   generate
-    for (s = 0; s < 8; s = s + 1) begin : slot
+    for (s = 0; s < 12; s = s + 1) begin : slot
       wire [11:0] first = dpf_slot_first[12*s +: 12];
       wire [11:0] last = dpf_slot_last[12*s +: 12];
       reg  [DESC_ENTRIES-1:0] meets;
 
       assign slot_meets_candidate[s] = (dpf_slot_write[s] | candidate_write) & (first <= candidate_last) & (candidate_first <= last);
 
-      always @(posedge matrix_clk) begin
-        for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
-          if (dpf_slot_fill[s])
-            meets[i] <= entry_load[i] ? fill_meets_candidate : fill_meets_entry[i];
-          else if (entry_load[i])
-            meets[i] <= slot_meets_candidate[s];
+      if (s < 8) begin : own
+        always @(posedge matrix_clk) begin
+          for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
+            if (dpf_slot_fill[s])
+              meets[i] <= entry_load[i] ? fill_meets_candidate : fill_meets_entry[i];
+            else if (move_into[s])
+              meets[i] <= entry_load[i] ? moved_meets_candidate : moved_row[i];
+            else if (entry_load[i])
+              meets[i] <= slot_meets_candidate[s];
+          end
+        end
+
+        assign slot_hazard[s] = |(meets & valid);
+      end
+      else begin : shared
+        always @(posedge matrix_clk) begin
+          for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
+            if (dpf_slot_fill[s])
+              meets[i] <= entry_load[i] ? fill_meets_candidate : fill_meets_entry[i];
+            else if (entry_load[i])
+              meets[i] <= slot_meets_candidate[s];
+          end
         end
       end
 
-      assign slot_hazard[s] = |(meets & valid);
+      assign rows[DESC_ENTRIES*s +: DESC_ENTRIES] = meets;
     end
   endgenerate
 

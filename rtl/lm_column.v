@@ -9,7 +9,7 @@ module lm_column (
   input  wire [3:0]   read_load0,
   input  wire [3:0]   read_load1,
   input  wire [1:0]   read_internal,
-  input  wire [2:0]   read_tag,
+  input  wire [3:0]   read_tag,
   input  wire         read_source,
   input  wire [255:0] bank_rdata,
 
@@ -20,14 +20,14 @@ module lm_column (
   output reg  [63:0]  load1_data,
   output reg          internal_valid,
   output reg  [127:0] internal_data,
-  output reg  [2:0]   internal_tag,
+  output reg  [3:0]   internal_tag,
   output reg          internal_source
 );
 
   reg  [3:0]   load0_bank;
   reg  [3:0]   load1_bank;
   reg  [1:0]   internal_pair;
-  reg  [2:0]   issue_tag;
+  reg  [3:0]   issue_tag;
   reg          issue_source;
 
   // banks read in flight

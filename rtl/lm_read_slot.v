@@ -6,14 +6,14 @@ module lm_read_slot (
 
   input  wire        req_valid,
   input  wire [14:4] req_addr,
-  input  wire [2:0]  req_tag,
+  input  wire [3:0]  req_tag,
   output wire        ready,
 
   input  wire        issue,
   output reg         valid,
   output reg  [7:0]  row,
   output reg  [7:0]  pair,
-  output reg  [2:0]  tag,
+  output reg  [3:0]  tag,
   output wire [3:0]  pending_column
 );
 

@@ -10,21 +10,21 @@ module lm_return (
   input  wire [3:0]   internal_valid,
   input  wire [511:0] internal_data,
   // source and tag of each column
-  input  wire [15:0]  internal_tag,
+  input  wire [19:0]  internal_tag,
 
   output reg          load0_rvalid,
   output reg  [63:0]  load0_rdata,
   output reg          load1_rvalid,
   output reg  [63:0]  load1_rdata,
   output reg          internal_rvalid,
-  output reg  [3:0]   internal_rtag,
+  output reg  [4:0]   internal_rtag,
   output reg  [127:0] internal_rdata
 );
 
   wire [63:0]  load0_select;
   wire [63:0]  load1_select;
   wire [127:0] internal_select;
-  wire [3:0]   tag_select;
+  wire [4:0]   tag_select;
 
   lm_select4 #(.WIDTH(64)) u_load0_select (
     .select (load0_valid),
@@ -44,7 +44,7 @@ module lm_return (
     .out    (internal_select)
   );
 
-  lm_select4 #(.WIDTH(4)) u_tag_select (
+  lm_select4 #(.WIDTH(5)) u_tag_select (
     .select (internal_valid),
     .data   (internal_tag),
     .out    (tag_select)

@@ -27,15 +27,15 @@ module lm_top (
   // internal read port
   input  wire         fill_req_valid,
   input  wire [14:4]  fill_req_addr,
-  input  wire [2:0]   fill_req_tag,
+  input  wire [3:0]   fill_req_tag,
   output wire         fill_req_ready,
   input  wire         pf_req_valid,
   input  wire [14:4]  pf_req_addr,
-  input  wire [2:0]   pf_req_tag,
+  input  wire [3:0]   pf_req_tag,
   output wire         pf_req_ready,
   output wire         int_rvalid,
   output wire         int_rsource,
-  output wire [2:0]   int_rtag,
+  output wire [3:0]   int_rtag,
   output wire [127:0] int_rdata
 );
 
@@ -127,14 +127,14 @@ module lm_top (
   wire        fill_valid;
   wire [7:0]  fill_row;
   wire [7:0]  fill_pair;
-  wire [2:0]  fill_tag;
+  wire [3:0]  fill_tag;
   wire [3:0]  fill_pending_column;
   wire        fill_issue;
 
   wire        prefetch_valid;
   wire [7:0]  prefetch_row;
   wire [7:0]  prefetch_pair;
-  wire [2:0]  prefetch_tag;
+  wire [3:0]  prefetch_tag;
   wire [3:0]  prefetch_pending_column;
   wire        prefetch_issue;
 
@@ -204,7 +204,7 @@ module lm_top (
   wire [7:0]  fill_read_pair = fill_pair & {8{fill_issue}};
   wire [7:0]  prefetch_read_pair = prefetch_pair & {8{prefetch_issue}};
   wire [7:0]  internal_read_pair = fill_read_pair | prefetch_read_pair;
-  wire [2:0]  internal_tag = fill_issue ? fill_tag : prefetch_tag;
+  wire [3:0]  internal_tag = fill_issue ? fill_tag : prefetch_tag;
 
   // bank request mux
   wire [3:0]    column_clk;
@@ -238,7 +238,7 @@ module lm_top (
   wire [255:0] column_load1_data;
   wire [3:0]   column_internal_valid;
   wire [511:0] column_internal_data;
-  wire [15:0]  column_internal_tag;
+  wire [19:0]  column_internal_tag;
 
   wire [3:0] queued_column = load0_pending_column
                            | load1_pending_column
@@ -276,8 +276,8 @@ module lm_top (
         .load1_data      (column_load1_data[64 * c +: 64]),
         .internal_valid  (column_internal_valid[c]),
         .internal_data   (column_internal_data[128 * c +: 128]),
-        .internal_tag    (column_internal_tag[4 * c +: 3]),
-        .internal_source (column_internal_tag[4 * c + 3])
+        .internal_tag    (column_internal_tag[5 * c +: 4]),
+        .internal_source (column_internal_tag[5 * c + 4])
       );
     end
   endgenerate

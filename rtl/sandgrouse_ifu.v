@@ -103,23 +103,28 @@ module sandgrouse_ifu #(
   wire [1:0]    dpf_fault_code;
   wire          pf_req_valid;
   wire [14:4]   pf_req_addr;
-  wire [2:0]    pf_req_tag;
+  wire [3:0]    pf_req_tag;
   wire          pf_req_ready;
 
   wire          int_rvalid;
   wire          int_rsource;
-  wire [2:0]    int_rtag;
+  wire [3:0]    int_rtag;
   wire [127:0]  int_rdata;
 
   wire [7:0]    dpf_slot_valid;
   wire [1023:0] dpf_slot_data;
-  wire [95:0]   dpf_slot_first;
-  wire [95:0]   dpf_slot_last;
-  wire [7:0]    dpf_slot_write;
-  wire [7:0]    dpf_slot_fill;
+  wire [143:0]  dpf_slot_first;
+  wire [143:0]  dpf_slot_last;
+  wire [11:0]   dpf_slot_write;
+  wire [11:0]   dpf_slot_fill;
+  wire [7:0]    dpf_slot_refill;
+  wire [7:0]    dpf_move_thread;
+  wire [3:0]    dpf_move_source;
+  wire          dpf_move_now;
   wire [11:0]   dpf_fill_last;
   wire [7:0]    drf_slot_take;
   wire [7:0]    drf_slot_blocked;
+  wire [7:0]    drf_candidate;
   wire          drf_pick;
   wire [4:0]    drf_valid_count;
 
@@ -186,7 +191,7 @@ module sandgrouse_ifu #(
     .dp_st_data     (dp_st_data),
     .fill_req_valid (fill_req_valid),
     .fill_req_addr  (fill_req_addr),
-    .fill_req_tag   (fill_req_tag),
+    .fill_req_tag   ({1'b0, fill_req_tag}),
     .fill_req_ready (fill_req_ready),
     .pf_req_valid   (pf_req_valid),
     .pf_req_addr    (pf_req_addr),
@@ -224,7 +229,7 @@ module sandgrouse_ifu #(
     .fill_req_ready      (fill_req_ready),
     .int_rvalid          (int_rvalid),
     .int_rsource         (int_rsource),
-    .int_rtag            (int_rtag),
+    .int_rtag            (int_rtag[2:0]),
     .int_rdata           (int_rdata),
     .ic_busy             (ic_busy)
   );
@@ -257,8 +262,13 @@ module sandgrouse_ifu #(
     .dpf_slot_write   (dpf_slot_write),
     .dpf_slot_fill    (dpf_slot_fill),
     .dpf_fill_last    (dpf_fill_last),
+    .dpf_slot_refill  (dpf_slot_refill),
+    .dpf_move_thread  (dpf_move_thread),
+    .dpf_move_source  (dpf_move_source),
+    .dpf_move_now     (dpf_move_now),
     .drf_slot_take    (drf_slot_take),
     .drf_slot_blocked (drf_slot_blocked),
+    .drf_candidate    (drf_candidate),
     .dpf_busy         (dpf_busy)
   );
 
@@ -277,8 +287,13 @@ module sandgrouse_ifu #(
     .dpf_slot_write   (dpf_slot_write),
     .dpf_slot_fill    (dpf_slot_fill),
     .dpf_fill_last    (dpf_fill_last),
+    .dpf_slot_refill  (dpf_slot_refill),
+    .dpf_move_thread  (dpf_move_thread),
+    .dpf_move_source  (dpf_move_source),
+    .dpf_move_now     (dpf_move_now),
     .drf_slot_take    (drf_slot_take),
     .drf_slot_blocked (drf_slot_blocked),
+    .drf_candidate    (drf_candidate),
     .drf_pick         (drf_pick),
     .dp_issue_valid   (dp_issue_valid),
     .dp_issue_ready   (dp_issue_ready),
