@@ -486,9 +486,9 @@ its thread, and ``dp_issue_ready`` was high in cycle t-1. The entry written in c
 the next candidate in cycle t+1, so dependent descriptors can issue on consecutive cycles when the first
 does not conflict with the second.
 
-The entry that the next issue would take, the lowest-numbered free one, is known before the check. While a
-candidate is checked, that entry is written with the candidate whether or not it issues, and only its valid
-bit depends on the check. A free entry can therefore hold a descriptor that was checked and did not issue.
+The entry that the next issue would take, the lowest-numbered free one, is known before the check. In every
+cycle with a candidate and ``dp_issue_ready`` high in the cycle before, that entry is written with the
+candidate whether or not it issues, and only its valid bit depends on the check. A free entry can therefore hold a descriptor that was checked and did not issue.
 Such a descriptor is checked again later and issues in its turn, and nothing at the ports shows the earlier
 copy.
 

@@ -136,8 +136,9 @@ entry written at issue is checked against the next candidate in the following cy
 needed.
 
 The picker and the lowest free entry are registered, so the entry that a check would fill is known at the
-start of the cycle. Its clock gate opens whenever a candidate is checked, and the entry and its column of
-the hazard table take the candidate whether or not it issues. The hazard result then only reaches the
+start of the cycle. Its clock gate opens whenever there is a candidate and ``dp_issue_ready`` was high,
+from a registered candidate flag and the registered ready, and the entry and its column of the hazard table
+take the candidate whether or not it issues. The hazard result then only reaches the
 ungated valid bits, the entry counts, the issue output registers and the slot that is taken, all of them
 flop inputs, so the loop never ends at a clock gate against its early clock. A slot refused for a hazard or
 by the reservation is marked blocked until a retire frees an entry, and the picker passes over blocked
@@ -258,7 +259,7 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - banks and column registers
    * - register file entry
      - activity
-     - a candidate is checked and this is the lowest free entry
+     - there is a candidate, ``dp_issue_ready`` was high, and this is the lowest free entry
      - the entry's data flops (valid bits stay ungated)
    * - register file read port
      - activity
@@ -278,7 +279,7 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - one of the four ingress buffer words (pointers and credit counters stay ungated)
    * - register file tables
      - activity
-     - a slot fills, a candidate is checked, or an entry is retired
+     - a slot fills or may move, there is a candidate, or an entry is retired
      - the slot-by-entry hazard table and the per-thread entry counts
    * - thread events
      - activity
