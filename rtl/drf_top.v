@@ -93,11 +93,18 @@ module drf_top #(
   wire [7:0] pick_order = (|eligible_later) ? eligible_later : eligible;
   wire [7:0] next_candidate = pick_order & (~pick_order + 8'd1);
 
+  // A separate candidate flag feeds the clock gates, so their enables are two gates deep.
+  reg candidate_present;
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       candidate <= 8'd0;
-    else
+      candidate_present <= 1'b0;
+    end
+    else begin
       candidate <= next_candidate;
+      candidate_present <= |next_candidate;
+    end
   end
 
   wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault & ~blocked);
@@ -142,12 +149,12 @@ module drf_top #(
   // The matrix changes only while a slot fills or moves or a candidate is checked, so it has
   // its own activity gate. A move is known for certain only with the issue, so the gate opens
   // for every possible move.
-  wire checking;
+  wire load_enable;
   wire matrix_clk;
 
   ifu_clock_gate u_matrix_gate (
     .clk         (clk),
-    .enable      (|dpf_slot_fill | checking | (|dpf_move_thread)),
+    .enable      (|dpf_slot_fill | load_enable | (|dpf_move_thread)),
     .test_enable (scan_en),
     .gated_clk   (matrix_clk)
   );
@@ -169,7 +176,24 @@ module drf_top #(
       moved_row = moved_row | (rows[DESC_ENTRIES*(8+i) +: DESC_ENTRIES] & {DESC_ENTRIES{dpf_move_source[i]}});
   end
 
-  wire moved_meets_candidate = |(slot_meets_candidate[11:8] & dpf_move_source);
+  // The moving slot's range is selected before its compare, which keeps the select off the
+  // candidate's path into the row.
+  reg [11:0] moved_first;
+  reg [11:0] moved_last;
+  reg        moved_write;
+
+  always @(*) begin
+    moved_first = 12'd0;
+    moved_last = 12'd0;
+    moved_write = 1'b0;
+    for (i = 0; i < 4; i = i + 1) begin
+      moved_first = moved_first | (dpf_slot_first[12*(8+i) +: 12] & {12{dpf_move_source[i]}});
+      moved_last = moved_last | (dpf_slot_last[12*(8+i) +: 12] & {12{dpf_move_source[i]}});
+      moved_write = moved_write | (dpf_slot_write[8+i] & dpf_move_source[i]);
+    end
+  end
+
+  wire moved_meets_candidate = (moved_write | candidate_write) & (moved_first <= candidate_last) & (candidate_first <= moved_last);
 
   genvar e;
   generate
@@ -229,13 +253,15 @@ module drf_top #(
   wire       candidate_holds_none = |(candidate & holds_none);
   wire       reservation_allows = candidate_holds_none | shared_allowed;
 
-  // Check and issue decision, blocked in reset so that no entry is written in its first cycle.
-  // Only the issue depends on the hazard.
+  // Check and issue decision, blocked in reset so that no valid bit is set in its first cycle.
+  // The lowest free entry loads whenever there is a candidate and the datapath was ready, a
+  // superset of the checks, and only the issue depends on the hazard.
   reg  [DESC_ENTRIES-1:0] lowest_free;
-  assign checking = candidate_ready & reservation_allows & issue_ready & rst_n;
+  wire   checking = candidate_ready & reservation_allows & issue_ready & rst_n;
   wire   issue = checking & ~hazard;
 
-  assign entry_load = lowest_free & {DESC_ENTRIES{checking}};
+  assign load_enable = candidate_present & issue_ready;
+  assign entry_load = lowest_free & {DESC_ENTRIES{load_enable}};
   assign drf_slot_take = candidate & {8{issue}};
 
   reg [4:0] free_index;
@@ -357,7 +383,7 @@ module drf_top #(
 
   ifu_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (checking | released | ~rst_n),
+    .enable      (load_enable | released | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
