@@ -392,11 +392,19 @@ Descriptors
 
 Each thread has a descriptor list in local memory, set by ``DLIST_ADDR`` and ``DLIST_COUNT``. The prefetcher
 reads the list's descriptors in order, 16 bytes each, computes each one's end address, and places it in the
-thread's pre-decoded slot, which holds one descriptor. An issue picker rotates over the threads with a full
-slot. In one cycle it checks the chosen descriptor and, if it may issue, writes it to the lowest-numbered
+thread's own pre-decoded slot, which holds one descriptor. A thread whose own slot is full or being read can
+read further descriptors into a pool of 4 shared slots, up to all four of them, still in list order. When a
+thread's own slot is taken, its oldest shared slot that is full moves into the own slot at the same edge, so
+the thread can issue again in the next cycle. Every thread keeps its own slot, so no thread is starved of
+prefetch by another's use of the pool. An issue picker rotates over the threads with a full own slot. In one cycle it checks the chosen descriptor and, if it may issue, writes it to the lowest-numbered
 free register file entry. ``dp_issue_valid`` follows in the next cycle. A descriptor that cannot issue stays
 in its slot, and the picker moves on to the next thread after every choice, so one thread's blocked descriptor never holds back
 another thread's. Issue order is kept within each thread.
+
+A descriptor refused for a hazard or by the reservation is marked blocked, and the picker passes over it until
+an entry is freed, because only a freed entry can remove the cause. A descriptor that did not issue only because
+``dp_issue_ready`` was low is not blocked. When every full slot is blocked, no descriptor is checked until a
+retire is sampled or a slot fills.
 
 Descriptor format
 -----------------
@@ -454,7 +462,10 @@ a BF16 read at 0x7FC0 of length 40 and stride 2 ends at 0x800F, which is an erro
 A descriptor is an error when its length is 0 (code 1), its end is above 0x7FFF (code 2, which includes a
 base above 0x7FFF), or its thread field differs from the list's thread (code 3). The first of these in
 that order gives the code. An error descriptor is not issued. Its thread goes to the fault state with the
-code in ``THREAD_STATE``, its list is cleared and its slot emptied.
+code in ``THREAD_STATE``, its list is cleared and its slots emptied. An error is acted on only when its
+descriptor reaches the thread's own slot, so every descriptor ahead of it in the list issues first. Reads of
+descriptors after it that are already under way are dropped when they return, and no descriptor after it
+issues.
 
 Register file entry
 -------------------
@@ -481,6 +492,12 @@ its thread, and ``dp_issue_ready`` was high in cycle t-1. The entry written in c
 the next candidate in cycle t+1, so dependent descriptors can issue on consecutive cycles when the first
 does not conflict with the second.
 
+The entry that the next issue would take, the lowest-numbered free one, is known before the check. In every
+cycle with a candidate and ``dp_issue_ready`` high in the cycle before, that entry is written with the
+candidate whether or not it issues, and only its valid bit depends on the check. A free entry can therefore hold a descriptor that was checked and did not issue.
+Such a descriptor is checked again later and issues in its turn, and nothing at the ports shows the earlier
+copy.
+
 Retire and read ports
 ---------------------
 
@@ -488,9 +505,11 @@ A retire sampled in cycle t frees its entry at the end of cycle t+1. From cycle 
 counts for hazards or for the reservation, and an issue decided in cycle t+2 can reuse it. A retire of an
 entry that is not valid, or of an index of ``DESC_ENTRIES`` or above, is ignored.
 
-A read port samples its index in cycle t and shows the entry's content, as it stands in cycle t+1, in
-cycle t+2. An index of ``DESC_ENTRIES`` or above reads 0. An entry that has never been written since
-power-up reads an unknown value.
+A read port samples its index in cycle t and shows in cycle t+2 the content of that entry as it stands in
+cycle t+1. A read port shows 0 for an entry that is free in cycle t+1 and for an index of ``DESC_ENTRIES`` or
+above, so after a reset every read shows 0 until an entry is issued. For example, with a retire of entry 4
+sampled in cycle 10, a read of entry 4 sampled in cycle 10 shows the descriptor in cycle 12, and one sampled
+in cycle 11 shows 0 in cycle 13.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +523,17 @@ power-up reads an unknown value.
    * - Two candidates for one free entry
      - Only one descriptor issues in a cycle.
    * - Dependent descriptors of one thread or of two threads
-     - The second waits until the first is retired, whatever their threads.
+     - The second waits until the first is retired, whatever their threads. It is blocked after its first
+       refusal and checked again from the cycle after a retire is sampled, so with the first descriptor's
+       retire sampled in cycle t it can issue in cycle t+2.
+   * - Read of a free entry
+     - Shows 0, even when the entry holds a descriptor that was checked and not issued.
 
-Throughput: with four or more threads whose lists hold descriptors that do not conflict, and retires
-keeping entries free, one descriptor issues every two cycles, with bursts of one every cycle from full
-slots. The prefetcher only takes bank pairs that the datapath leaves free, so the lists must lie in banks
+Throughput: with any number of threads whose lists hold descriptors that do not conflict, and retires
+keeping entries free, one descriptor issues every two cycles, which is the rate at which the internal port
+takes descriptor reads. One thread alone reaches it too, and issues in bursts of one every cycle from its
+own slot and the shared slots it fills, up to five descriptors. With eight threads a burst can take every
+own slot in turn. The prefetcher only takes bank pairs that the datapath leaves free, so the lists must lie in banks
 that the datapath's traffic of the moment does not use. A descriptor that can issue waits at most seven
 cycles for the picker.
 
@@ -655,5 +680,7 @@ address, data and index ports.
 In idle only the control state stays clocked: the thread states, the fabric link's pointers and credit
 counters and its credit output register, the valid, age and ready bits of the memory port queues, the
 register file's valid bits, the registered inputs, the reset registers and the clock-gate enable registers.
+The same holds when threads wait with descriptors blocked in their slots by a hazard or by the reservation,
+since a blocked descriptor is not checked.
 Credits returned by the router during idle are counted, and a read packet that arrives ends the idle
 period.

@@ -60,7 +60,8 @@ Units
      - Thread program counters, fetch picker, tag check, two way wrappers, fill, output buffer, redirect kill.
    * - Descriptor prefetch
      - ``dpf_top``
-     - Descriptor lists, 128-bit reads, two-stage multiplier, end address and errors, one slot per thread.
+     - Descriptor lists, 128-bit reads, two-stage multiplier, end address and errors, one own slot per thread
+       and a pool of four shared slots.
    * - Descriptor register file
      - ``drf_top``
      - ``DESC_ENTRIES`` entries of 128 bits, issue picker, one-cycle hazard check and issue, retire, two read ports.
@@ -117,10 +118,33 @@ Descriptors
 -----------
 
 The prefetcher reads a descriptor over the internal port, multiplies (length - 1) by the stride in two
-stages, adds base and element size, checks for errors and fills the thread's slot. The issue picker takes
+stages, adds base and element size, checks for errors and fills the thread's slot. From the cycle a read is
+chosen to the cycle its descriptor can issue takes seven cycles, and the internal port takes a descriptor
+read every second cycle, so a thread with one slot could issue only one descriptor in seven cycles. Each
+thread therefore has its own slot and can also read ahead into a pool of four shared slots, which keeps
+four reads in flight, enough for one descriptor every two cycles from a single thread. The read's tag names
+its destination slot (0 to 7 own, 8 to 11 shared). A shared slot remembers its thread and which other
+shared slots of that thread are older. When the own slot is taken, or when it is empty, the oldest full
+shared slot of the thread moves into it at that edge, together with its row of the hazard table, and the
+picker is told in the same cycle so that the thread can be the next candidate. An error in a shared slot
+travels with it and is reported only from the own slot, after the older descriptors have issued. Reads
+of a faulted thread that are still under way keep their shared slots until they return and are then
+dropped, so a slot is never reused while a read into it is outstanding. The walker serves threads that need
+their own slot filled before reads into the pool, in rotation in both cases. The issue picker takes
 one full slot per cycle in rotation, and the hazard check and issue decision take that one cycle. The
 entry written at issue is checked against the next candidate in the following cycle, so no bypass is
 needed.
+
+The picker and the lowest free entry are registered, so the entry that a check would fill is known at the
+start of the cycle. Its clock gate opens whenever there is a candidate and ``dp_issue_ready`` was high,
+from a registered candidate flag and the registered ready, and the entry and its column of the hazard table
+take the candidate whether or not it issues. The hazard result then only reaches the
+ungated valid bits, the entry counts, the issue output registers and the slot that is taken, all of them
+flop inputs, so the loop never ends at a clock gate against its early clock. A slot refused for a hazard or
+by the reservation is marked blocked until a retire frees an entry, and the picker passes over blocked
+slots, so a tile whose threads all wait on hazards checks nothing and switches no comparator. A retire
+sampled in cycle t clears the blocked marks in cycle t+1, in time for the pick that makes the candidate of
+cycle t+2.
 
 Timing budget
 =============
@@ -222,7 +246,8 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - fetch, tags, both way SRAMs
    * - ``dpf``
      - unit
-     - a list or slot not empty, a read in flight, or a register write
+     - a read can start, a read is in flight, an unblocked full slot can be taken, the register file's picker
+       has a candidate, a fault is reported, or a register write
      - prefetch and pre-decode
    * - ``cfg``
      - unit
@@ -234,11 +259,11 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - banks and column registers
    * - register file entry
      - activity
-     - this cycle's issue writes this entry
+     - there is a candidate, ``dp_issue_ready`` was high, and this is the lowest free entry
      - the entry's data flops (valid bits stay ungated)
    * - register file read port
      - activity
-     - the index changes, or an issue writes an entry
+     - the index changes, or an issue or a retire changes an entry's valid bit
      - the port's 128-bit output register
    * - memory port queue entry
      - activity
@@ -254,7 +279,7 @@ is decoded in the same cycle from registered state, and sign-off times it as a c
      - one of the four ingress buffer words (pointers and credit counters stay ungated)
    * - register file tables
      - activity
-     - a slot fills, an entry is written or retired
+     - a slot fills or may move, there is a candidate, or an entry is retired
      - the slot-by-entry hazard table and the per-thread entry counts
    * - thread events
      - activity

@@ -1,10 +1,10 @@
 // Descriptor register file with its issue picker, one-cycle hazard check and read ports. The
 // picker registers next cycle's candidate thread, rotating over the threads whose slot is full
-// or being filled. A matrix records for every slot and entry whether their word ranges conflict,
+// or being filled and not blocked by an earlier refusal. A matrix records for every slot and entry whether their word ranges conflict,
 // so each cycle the candidate issues into the lowest free entry when its row shows no valid
-// entry, the reservation allows it and the datapath was ready. That decision also opens the
-// entry's clock gate, so the entry and its matrix column are written at the same edge and the
-// next cycle's candidate is checked against it.
+// entry, the reservation allows it and the datapath was ready. The lowest free entry and its
+// matrix column take the candidate at every check, whether or not it issues, so their gates open
+// from registered state and the hazard result reaches only flop inputs.
 module drf_top #(
   parameter DESC_ENTRIES = 16
 ) (
@@ -16,12 +16,19 @@ module drf_top #(
 
   input  wire [7:0]    dpf_slot_valid,
   input  wire [1023:0] dpf_slot_data,
-  input  wire [95:0]   dpf_slot_first,
-  input  wire [95:0]   dpf_slot_last,
-  input  wire [7:0]    dpf_slot_write,
-  input  wire [7:0]    dpf_slot_fill,
+  input  wire [143:0]  dpf_slot_first,
+  input  wire [143:0]  dpf_slot_last,
+  input  wire [11:0]   dpf_slot_write,
+  input  wire [11:0]   dpf_slot_fill,
   input  wire [11:0]   dpf_fill_last,
+  input  wire [7:0]    dpf_slot_refill,
+  input  wire [7:0]    dpf_move_thread,
+  input  wire [3:0]    dpf_move_source,
+  input  wire          dpf_move_now,
   output wire [7:0]    drf_slot_take,
+  output wire [7:0]    drf_slot_blocked,
+  output wire [7:0]    drf_candidate,
+  output wire          drf_pick,
 
   output reg           dp_issue_valid,
   input  wire          dp_issue_ready,
@@ -45,7 +52,7 @@ module drf_top #(
   wire [122*DESC_ENTRIES-1:0] entries;
   wire [7:0]                  holds_none;
   wire [7:0]                  holds_one;
-  wire [DESC_ENTRIES-1:0]     entry_write;
+  wire [DESC_ENTRIES-1:0]     entry_load;
 
   // port input registers
   reg       issue_ready;
@@ -70,6 +77,8 @@ module drf_top #(
   // candidate picker, one cycle ahead
   reg  [7:0] candidate;
   reg  [7:0] after_candidate;
+  reg  [7:0] blocked;
+  wire       released;
 
   always @(*) begin
     after_candidate[0] = 1'b0;
@@ -77,19 +86,31 @@ module drf_top #(
       after_candidate[i] = after_candidate[i-1] | candidate[i-1];
   end
 
-  wire [7:0] eligible = (dpf_slot_valid | dpf_slot_fill) & ~thr_fault;
+  // A release in this cycle lifts the blocks for this pick, so a retire sampled in cycle t still
+  // lets a blocked descriptor issue in cycle t+2.
+  wire [7:0] eligible = (dpf_slot_valid | dpf_slot_fill[7:0] | dpf_slot_refill) & ~thr_fault & ~(blocked & {8{~released}});
   wire [7:0] eligible_later = eligible & after_candidate;
   wire [7:0] pick_order = (|eligible_later) ? eligible_later : eligible;
   wire [7:0] next_candidate = pick_order & (~pick_order + 8'd1);
 
+  // A separate candidate flag feeds the clock gates, so their enables are two gates deep.
+  reg candidate_present;
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       candidate <= 8'd0;
-    else
+      candidate_present <= 1'b0;
+    end
+    else begin
       candidate <= next_candidate;
+      candidate_present <= |next_candidate;
+    end
   end
 
-  wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault);
+  wire candidate_ready = |(candidate & dpf_slot_valid & ~thr_fault & ~blocked);
+
+  assign drf_pick = (|next_candidate) | (|candidate);
+  assign drf_candidate = candidate;
 
   // candidate descriptor and range
   reg [121:0] candidate_data;
@@ -117,7 +138,7 @@ module drf_top #(
   always @(*) begin
     fill_first = 12'd0;
     fill_write = 1'b0;
-    for (i = 0; i < 8; i = i + 1) begin
+    for (i = 0; i < 12; i = i + 1) begin
       fill_first = fill_first | (dpf_slot_first[12*i +: 12] & {12{dpf_slot_fill[i]}});
       fill_write = fill_write | (dpf_slot_write[i] & dpf_slot_fill[i]);
     end
@@ -125,24 +146,54 @@ module drf_top #(
 
   wire fill_meets_candidate = (fill_write | candidate_write) & (fill_first <= candidate_last) & (candidate_first <= dpf_fill_last);
 
-  // The matrix changes only while a slot fills or an entry is written, so it has its own
-  // activity gate. Its enable ends the hazard loop at a gate, as the entry gates do.
-  wire issue;
+  // The matrix changes only while a slot fills or moves or a candidate is checked, so it has
+  // its own activity gate. A move is known for certain only with the issue, so the gate opens
+  // for every possible move.
+  wire load_enable;
   wire matrix_clk;
 
   ifu_clock_gate u_matrix_gate (
     .clk         (clk),
-    .enable      (|dpf_slot_fill | issue),
+    .enable      (|dpf_slot_fill | load_enable | (|dpf_move_thread)),
     .test_enable (scan_en),
     .gated_clk   (matrix_clk)
   );
 
   // Hazard matrix, one bit per slot and entry, set when their word ranges overlap and one of
   // them writes. A slot's row is computed as the slot fills and an entry's column as the entry
-  // is written, so the check itself only selects the candidate's row of valid entries.
-  wire [DESC_ENTRIES-1:0] fill_meets_entry;
-  wire [7:0]              slot_meets_candidate;
-  wire [7:0]              slot_hazard;
+  // is written, so the check itself only selects the candidate's row of valid entries. Shared
+  // slots have rows too, and a row moves with its descriptor into the own slot.
+  wire [DESC_ENTRIES-1:0]    fill_meets_entry;
+  wire [11:0]                slot_meets_candidate;
+  wire [7:0]                 slot_hazard;
+  wire [12*DESC_ENTRIES-1:0] rows;
+  wire [7:0]                 move_into = dpf_move_thread & ({8{dpf_move_now}} | drf_slot_take);
+  reg  [DESC_ENTRIES-1:0]    moved_row;
+
+  always @(*) begin
+    moved_row = {DESC_ENTRIES{1'b0}};
+    for (i = 0; i < 4; i = i + 1)
+      moved_row = moved_row | (rows[DESC_ENTRIES*(8+i) +: DESC_ENTRIES] & {DESC_ENTRIES{dpf_move_source[i]}});
+  end
+
+  // The moving slot's range is selected before its compare, which keeps the select off the
+  // candidate's path into the row.
+  reg [11:0] moved_first;
+  reg [11:0] moved_last;
+  reg        moved_write;
+
+  always @(*) begin
+    moved_first = 12'd0;
+    moved_last = 12'd0;
+    moved_write = 1'b0;
+    for (i = 0; i < 4; i = i + 1) begin
+      moved_first = moved_first | (dpf_slot_first[12*(8+i) +: 12] & {12{dpf_move_source[i]}});
+      moved_last = moved_last | (dpf_slot_last[12*(8+i) +: 12] & {12{dpf_move_source[i]}});
+      moved_write = moved_write | (dpf_slot_write[8+i] & dpf_move_source[i]);
+    end
+  end
+
+  wire moved_meets_candidate = (moved_write | candidate_write) & (moved_first <= candidate_last) & (candidate_first <= moved_last);
 
   genvar e;
   generate
@@ -156,23 +207,39 @@ module drf_top #(
 
   genvar s;
   generate
-    for (s = 0; s < 8; s = s + 1) begin : slot
+    for (s = 0; s < 12; s = s + 1) begin : slot
       wire [11:0] first = dpf_slot_first[12*s +: 12];
       wire [11:0] last = dpf_slot_last[12*s +: 12];
       reg  [DESC_ENTRIES-1:0] meets;
 
       assign slot_meets_candidate[s] = (dpf_slot_write[s] | candidate_write) & (first <= candidate_last) & (candidate_first <= last);
 
-      always @(posedge matrix_clk) begin
-        for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
-          if (dpf_slot_fill[s])
-            meets[i] <= entry_write[i] ? fill_meets_candidate : fill_meets_entry[i];
-          else if (entry_write[i])
-            meets[i] <= slot_meets_candidate[s];
+      if (s < 8) begin : own
+        always @(posedge matrix_clk) begin
+          for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
+            if (dpf_slot_fill[s])
+              meets[i] <= entry_load[i] ? fill_meets_candidate : fill_meets_entry[i];
+            else if (move_into[s])
+              meets[i] <= entry_load[i] ? moved_meets_candidate : moved_row[i];
+            else if (entry_load[i])
+              meets[i] <= slot_meets_candidate[s];
+          end
+        end
+
+        assign slot_hazard[s] = |(meets & valid);
+      end
+      else begin : shared
+        always @(posedge matrix_clk) begin
+          for (i = 0; i < DESC_ENTRIES; i = i + 1) begin
+            if (dpf_slot_fill[s])
+              meets[i] <= entry_load[i] ? fill_meets_candidate : fill_meets_entry[i];
+            else if (entry_load[i])
+              meets[i] <= slot_meets_candidate[s];
+          end
         end
       end
 
-      assign slot_hazard[s] = |(meets & valid);
+      assign rows[DESC_ENTRIES*s +: DESC_ENTRIES] = meets;
     end
   endgenerate
 
@@ -186,11 +253,15 @@ module drf_top #(
   wire       candidate_holds_none = |(candidate & holds_none);
   wire       reservation_allows = candidate_holds_none | shared_allowed;
 
-  // issue decision, blocked in reset so that no entry is written in its first cycle
+  // Check and issue decision, blocked in reset so that no valid bit is set in its first cycle.
+  // The lowest free entry loads whenever there is a candidate and the datapath was ready, a
+  // superset of the checks, and only the issue depends on the hazard.
   reg  [DESC_ENTRIES-1:0] lowest_free;
-  assign issue = candidate_ready & ~hazard & reservation_allows & issue_ready & rst_n;
+  wire   checking = candidate_ready & reservation_allows & issue_ready & rst_n;
+  wire   issue = checking & ~hazard;
 
-  assign entry_write = lowest_free & {DESC_ENTRIES{issue}};
+  assign load_enable = candidate_present & issue_ready;
+  assign entry_load = lowest_free & {DESC_ENTRIES{load_enable}};
   assign drf_slot_take = candidate & {8{issue}};
 
   reg [4:0] free_index;
@@ -235,7 +306,7 @@ module drf_top #(
   end
 
   wire [DESC_ENTRIES-1:0] release_entry = retire_select & valid & {DESC_ENTRIES{retire_valid & ~retire_fresh}};
-  wire                    released = |release_entry;
+  assign released = |release_entry;
 
   // owner of each entry
   wire [8*DESC_ENTRIES-1:0] owner_select;
@@ -280,7 +351,7 @@ module drf_top #(
       shared_allowed <= 1'b1;
     end
     else begin
-      valid <= (valid & ~release_entry) | entry_write;
+      valid <= (valid & ~release_entry) | (lowest_free & {DESC_ENTRIES{issue}});
       lowest_free <= issue ? lowest_taken : lowest_kept;
       drf_valid_count <= issue ? count_kept + 5'd1 : count_kept;
       if (spare_up & ~spare_down) begin
@@ -294,12 +365,25 @@ module drf_top #(
     end
   end
 
-  // per-thread entry counts, clocked only by an issue, a retire or reset
+  // Blocked slots. A refusal for a hazard or by the reservation can only end when an entry is
+  // released, so the slot is left out of the pick until then. A slot that empties loses its mark.
+  wire refused = candidate_ready & issue_ready & (hazard | ~reservation_allows);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      blocked <= 8'd0;
+    else
+      blocked <= (blocked | (candidate & {8{refused}})) & dpf_slot_valid & {8{~released}};
+  end
+
+  assign drf_slot_blocked = blocked;
+
+  // per-thread entry counts, clocked only by a check, a retire or reset
   wire count_clk;
 
   ifu_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (issue | released | ~rst_n),
+    .enable      (load_enable | released | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -338,7 +422,7 @@ module drf_top #(
 
       ifu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry_write[e]),
+        .enable      (entry_load[e]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -351,13 +435,25 @@ module drf_top #(
     end
   endgenerate
 
-  // read ports
+  // read ports, reloaded after an issue or a release changes a valid bit
+  reg released_before;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      released_before <= 1'b0;
+    else
+      released_before <= released;
+  end
+
+  wire valid_changed = dp_issue_valid | released_before;
+
   drf_read_port #(.DESC_ENTRIES(DESC_ENTRIES)) u_read0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .index         (dp_desc0_index),
-    .entry_written (dp_issue_valid),
+    .valid_changed (valid_changed),
+    .valid         (valid),
     .entries       (entries),
     .data          (dp_desc0_data)
   );
@@ -367,7 +463,8 @@ module drf_top #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .index         (dp_desc1_index),
-    .entry_written (dp_issue_valid),
+    .valid_changed (valid_changed),
+    .valid         (valid),
     .entries       (entries),
     .data          (dp_desc1_data)
   );
