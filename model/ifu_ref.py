@@ -13,8 +13,8 @@ BANKS = 16
 INGRESS_DEPTH = 4
 EGRESS_DEPTH = 4
 
-# what a read port shows for a free register file entry: 0 when set, else the entry's last content
-FREE_ENTRY_READS_ZERO = False
+# a read port shows 0 for a free register file entry
+FREE_ENTRY_READS_ZERO = True
 
 ELEMENT_BYTES = (2, 4, 1, 8)
 TYPE_BF16, TYPE_FP32, TYPE_INT8, TYPE_WORD = range(4)

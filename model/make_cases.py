@@ -1597,13 +1597,9 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3])
     parser.add_argument("--entries", type=int, default=ref.DESC_ENTRIES, choices=range(12, 21),
                         help="register file entries of the design, DESC_ENTRIES")
-    parser.add_argument("--free-entries-read-zero", action="store_true",
-                        help="write the scripts for read ports that show 0 for a free entry")
     arguments = parser.parse_args()
     global entry_count
-    global free_reads_zero
     entry_count = arguments.entries
-    free_reads_zero = ref.FREE_ENTRY_READS_ZERO or arguments.free_entries_read_zero
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     scripts = [(name, build()) for name, build in CASES.items()]
