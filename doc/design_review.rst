@@ -116,6 +116,72 @@ The plan was reviewed again after the first idle power measurement, since its fi
        clocks (estimate).
      - own idle power script, bench run ``test=idle`` (credits during idle), gating checks in sign-off timing
 
+A second review of the plan worked six more cases through it. Cases that needed no change in the design
+are listed too, with the test that now shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The cache holds old code, every thread waits on the fabric and new code is stored over it. An
+       invalidate then arrives while the ``ic`` gate is closed, so the valid bits would get no edge and a
+       woken thread would run the old code.
+     - high
+     - None needed. The ``ic`` and ``dpf`` enables already include any register write, and every unit gate
+       is forced open during reset. A copy of the RTL without the write term fetched old code, and one
+       without the reset term kept old register values.
+     - bench runs ``test=redirect`` (invalidate while all threads wait) and ``test=reset`` (reset behind
+       closed gates)
+   * - R13
+     - With ready registered, a receiver that lowers ready in cycle 10 still gets an issue or bundle in
+       cycles 10 and 11. The plan promised one, so a receiver with one spare place would lose the second.
+     - high
+     - The interface states that two transfers can arrive while ready is low, in the cycle it falls and
+       the next. The design already presents a transfer only when ready was high two cycles before.
+     - bench receivers with exactly that room in runs ``test=workload`` and ``test=hazard``
+   * - R14
+     - With one pre-decoded slot per thread, one thread issues about one descriptor in 7 cycles (0.143
+       measured), so three threads or fewer miss one every two cycles and no thread issues on consecutive
+       cycles.
+     - high
+     - A pool of four shared slots behind the per-thread slots. A thread reads ahead into free shared
+       slots in list order, and its oldest full shared slot moves into its own slot as that is taken. An
+       error is reported when its descriptor reaches the own slot. One thread now reaches 0.500 and bursts
+       of five.
+     - bench run ``test=single`` (rate at least 0.5, back-to-back issue)
+   * - R15
+     - Every thread waits on the fabric with its next descriptor held in its slot by a hazard. The full
+       slots kept the ``dpf`` gate open and the picker rotating, so an idle tile drew far more than an idle
+       run with empty lists.
+     - high
+     - A slot refused for a hazard or by the reservation is blocked until an entry is released. The picker
+       takes only unblocked slots and the ``dpf`` gate opens only for work. The idle run now holds blocked
+       slots.
+     - bench run ``test=idle``, ``tb/run_probes.sh`` (gate closed and candidate constant in idle), own idle
+       power script
+   * - R16
+     - The register file entry gates took their enable from the issue decision, so the whole hazard loop
+       ended at a clock gate against its early clock, about 200 ps shorter than a flop-to-flop stage.
+     - medium
+     - The entry that the next issue would take is known from registered state, and its gate opens
+       whenever a candidate is checked. Only the valid bits, counts and issue outputs depend on the check,
+       and a free entry reads 0. The entry gates' enables then had 539 ps of slack at placement.
+     - gating checks in sign-off timing, bench run ``test=hazard``
+   * - R17
+     - A thread stores a new base into a descriptor that the prefetcher has already read into its slot.
+       The old descriptor issues, and nothing said which one should.
+     - medium
+     - The interface states the programmer's rule that a list must be completely written before it is
+       started and each descriptor stay unchanged until it has issued. The reference model refuses a store
+       that breaks it.
+     - reference model check, with ``tests/cases/list_store_bad.py`` as its failing input
+
 Cases that held in the review: 54% utilization gives a 218 x 182 um core that holds the bank columns,
 channels and top strip; the 645 east-edge pins fit about 182 um; the SRAM read stage is about 420 ps and
 the cross-column return about 400 ps at SS; SRAM input hold is met with the planned delay cells.
