@@ -29,6 +29,10 @@ proc read_constraints {} {
   set ::period_ps $::env(REPAIR_PERIOD_PS)
   read_sdc $::env(FUNC_SDC)
   unset_case_analysis [get_ports scan_en]
+  # scan_en is 0 in functional timing and its setup paths exist only at the 10 ns shift clock, so
+  # only its hold is repaired here. Freed, it reaches the unit gates at the trunk's end 370 ps before
+  # the mean, and repair would buffer it in SLVT for nothing.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc set_parasitics {} {
