@@ -9,7 +9,7 @@ set_repair_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the measured area
+# core size fixed at RTL freeze, and the utilization it gives
 proc cell_area {which} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -34,9 +34,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($logic_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $::env(CORE_ASPECT) / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "the core of $core_width x $core_height um is not whole rows and sites"
+}
 set margin $::env(CORE_MARGIN)
 
 puts [format "floorplan: synthesized cells %.1f um2, with scan flops %.1f um2, macros %.1f um2" \

@@ -46,6 +46,11 @@ ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 CORE_UTILIZATION := 54
 CORE_ASPECT := 1.2
 CORE_MARGIN := 2.16
+# The outline is fixed at RTL freeze. The frozen RTL gives 6,595.8 um2 of standard cells with scan flops
+# and 14,348.0 um2 of macros, which at 54% need 38,786 um2. At 1.2 to 1, rounded up to whole rows and
+# sites, that is a core of 215.838 x 179.820 um, and the die is 220.158 x 184.140 um.
+CORE_WIDTH := 215.838
+CORE_HEIGHT := 179.820
 CHANNEL_WIDTH := 20
 MACRO_HALO := 2
 TAP_CELL := TAPCELL_ASAP7_75t_L
