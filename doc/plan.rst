@@ -189,8 +189,10 @@ Utilization counts standard cells and macros over the core, as the flow's ``CORE
 sign-off figure do. The macros take 16 x 16.72 x 42.0 + 2 x 33.25 x 46.8 = 14,348 um2. With about
 7,000 um2 of standard cells after scan (an estimate until the first synthesis), 54% gives a core of
 (7,000 + 14,348) / 0.54 = 39,530 um2, which at 1.2 to 1 is 218 x 182 um. The first placement (run
-place-1) measured 5,952 um2 of standard cells after the scan swap, which gives a core of 212.60 x
-177.12 um (53.9% at the floorplan). The outline is fixed at RTL freeze from the measured area.
+place-1) measured 5,952 um2 of standard cells after the scan swap. The shared prefetch slots added since
+then bring the frozen RTL to 6,595.8 um2, and (6,595.8 + 14,348) / 0.54 = 38,786 um2. Rounded up to whole
+rows and sites at 1.2 to 1, the core is 215.838 x 179.820 um, and with the 2.16 um margin the die is
+220.158 x 184.140 um (40,540 um2). This outline is fixed in the flow's settings from RTL freeze on.
 
 Banks and channels
 ------------------
@@ -291,10 +293,21 @@ pin, the same signal that already chose when those registers load. This is timed
 within the port's input budget, as the other activity gates are.
 
 Clock insertion is planned at 300 ps at SS, with the gates at about 100 ps from the root. The first
-built tree (run grt-1) misses this: the tree builder took the clock gates as sinks of one ungated tree,
-so they stand 280 to 365 ps down it and the mean insertion at the registers is 459 ps. A trunk of our own
-from the clock pin to the gates, with the tree builder run only below the gates, is the planned fix. The skew target
-at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
+built tree (run grt-1) missed this: the tree builder took the clock gates as sinks of one ungated tree,
+so they stood 280 to 365 ps down it and the mean insertion at the registers was 459 ps.
+
+The tree is now our own above the gates. The trunk runs from the clock pin across the banks on the upper
+layers, with one buffer in each bank channel at mid-height and one at its end east of column 3. The trunk
+end drives the three unit gates, their enable registers, and two roots: one for the 43 activity gates and
+one for the 230 ungated registers. The unit gates' clock pins then sit about 130 ps from the pin at SS.
+The tree builder runs only below the trunk, once for each root and gated clock, and so it does not balance
+one tree against another. We balance them afterwards. Every group of registers behind one gate or root
+whose mean arrival is early against the latest group gets buffers of about 25 ps each, at the clock input of
+an activity gate (so the gate opens with its registers) or at the output of a unit gate or root. The
+groups then end within about 25 ps of each other. The price is insertion. The latest groups sit behind an
+activity gate fed over the whole die, so every register lands near 500 ps at SS, and the plan's 300 ps is
+missed. Clock gates in the tree are LVT at drive 4, which saves about 30 ps against the wrapper's RVT gate
+at drive 2. The skew target at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
 so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus
 the 8 ps uncertainty, paid for with delay cells in the bank channels.
 
@@ -335,9 +348,18 @@ straps, and 2% of the supply is 14 mV.
 Idle power
 ==========
 
-Idle means every thread waits on a fabric channel with the clock running, every descriptor list and slot
-is empty, and no configuration packet is under way. Idle power is standard-cell power in the testbench's
+Idle means every thread waits on a fabric channel with the clock running and no configuration packet is
+under way. A waiting tile often holds descriptors that wait on the streams in flight, so the idle window
+of the testbench has every thread's next descriptor blocked in its slot by a hazard. Idle power is standard-cell power in the testbench's
 idle window, against standard-cell power in its workload window, both on the final netlist with extracted
 parasitics at the typical corner and the signed-off period. The requirement takes standard-cell power as
 its reference, so the idle figure counts the same cells. The target is 15% at both clocks. Macro power is
 reported beside it, including the SRAMs' 2.3 mW of Liberty leakage, which no gate removes.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a428fc4, which adds the shared prefetch slots, the blocked slots and the entry
+gates from registered state that the second plan review asked for (R14 to R16 in *Sandgrouse-IFU design
+review*). The outline above was fixed from its synthesis. From here on an RTL change needs a reason from a
+report, a review or a failing test, and the 915 MHz ECO changes no RTL.
