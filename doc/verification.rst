@@ -44,8 +44,8 @@ a result.
        must be the next descriptor of its thread, go into the lowest free entry, and obey the hazard and
        reservation rules as the entries stood in the decision cycle, with retires freeing entries two
        cycles after they are sampled. The read ports are checked two cycles after each index, and the
-       content of each issued entry against the model. A free entry reads its last content, or 0 when the
-       script says so (see below).
+       content of each issued entry against the model. A free entry, and an index of ``DESC_ENTRIES`` or
+       above, must read 0 (see below).
    * - Router
      - Sends packets only with ingress credits, keeps a 4-word egress buffer and returns a credit for each
        word it frees. It checks every reply, that the block never overfills the router's buffer, and that it
@@ -190,39 +190,50 @@ candidate) by hierarchical name. Between the idle marks of the ``idle`` run the 
 the candidate must not change, and at least 500 idle cycles must be probed. ``tb/run_probes.sh`` builds
 the bench with the probe on the RTL (or on another RTL folder given as its argument), runs ``idle`` and
 fails unless the run passes and prints its ``PROBE`` line. These names belong to the RTL as it stands, so
-a change of them makes the build fail rather than pass.
+a change of them makes the build fail rather than pass. CI runs the probe build after sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 30 20 20
 
    * - Run
+     - RTL
      - ``dpf`` gate open
      - Candidate changes
-   * - ``idle`` with blocked slots, RTL as built
+   * - ``idle`` with blocked slots
+     - commit f840c68
+     - 0 of 800 cycles
+     - 0
+   * - ``idle`` with blocked slots
+     - one slot per thread, commit 60e912e
      - 800 of 800 cycles
      - 799
-   * - ``idle`` with empty lists (the script before blocked slots), RTL as built
+   * - ``idle`` with empty lists (the script before blocked slots)
+     - one slot per thread, commit 60e912e
      - 0 of 800 cycles
      - 0
 
-With blocked slots the prefetch unit stays clocked and the picker moves a new candidate onto the
-comparators every cycle, so the probe build fails on the RTL as built. The activity that the idle power
-script takes from this run therefore includes the blocked slots.
+The probe build passes at commit f840c68 and prints
+``PROBE idle_cycles 800 dpf_gate_open_cycles 0 candidate_changes 0``. On the one-slot RTL it failed,
+because a blocked slot kept the prefetch unit clocked and the picker moved a new candidate onto the
+comparators every cycle. The present RTL leaves blocked slots out of the prefetch gate's enable and out
+of the pick until a retire releases them. The idle power script takes its activity from the window of
+this run.
 
 Read ports on free entries
 ==========================
 
-The interface has the read ports show a free entry's last content. A change of the register file under
-way writes the lowest free entry at every check, whether or not the candidate issues, and so makes a read
-port show 0 for a free entry instead. The model holds the rule as ``ifu_ref.FREE_ENTRY_READS_ZERO`` (not
-set, as the interface stands), and the first record of every script carries it to the bench.
-``model/make_cases.py --free-entries-read-zero`` writes the scripts for the other rule. The entry counts
-as free in cycle t+1 when its retire was sampled in cycle t-1 or earlier, so with a retire of entry 4
-sampled in cycle 10 a read sampled in cycle 10 shows the descriptor and one sampled in cycle 11 shows 0.
-With the scripts for one rule, the RTL built for the other fails ``hazard`` at its first read of a
-retired entry (cycle 167) in both directions. When the interface changes, the model's setting changes
-with it and the scripts are written again.
+The register file writes its lowest free entry at every check, whether or not the candidate issues, so
+a free entry can hold a descriptor that never issued. The interface therefore has a read port show 0 for
+an entry that is free and for an index of ``DESC_ENTRIES`` or above. The model holds the rule as
+``ifu_ref.FREE_ENTRY_READS_ZERO`` (set), and the first record of every script carries it to the bench,
+which then expects 0 from every read of a free entry. After a reset every entry is free, so every read
+must show 0 until an entry is issued. The entry counts as free in cycle t+1 when its retire was sampled
+in cycle t-1 or earlier, so with a retire of entry 4 sampled in cycle 10 a read sampled in cycle 10
+shows the descriptor and one sampled in cycle 11 shows 0. The scripts in ``tests/cases`` were written
+again for this rule at commit acd39a3. The one-slot RTL showed a free entry's last content, and with the
+scripts for one rule the RTL built for the other failed ``hazard`` at its first read of a retired entry
+(cycle 167) in both directions.
 
 Descriptor lists in the reference model
 =======================================
@@ -235,13 +246,13 @@ one of those words stops ``model/make_cases.py`` with ``ListRuleError``. No scri
 rule. ``tests/cases/list_store_bad.py`` is the bad input: a thread's D0 writes a buffer that D1 reads, D0
 issues and D1 waits on the hazard, and the script then stores a new base into D1. It must exit with the
 error ``store to word 202, which holds descriptor 1 of thread 1's started list (record 1), before it has
-issued``. Looping lists of the workload are armed by the bench itself and are not followed.
+issued``, and CI fails unless it does. Looping lists of the workload are armed by the bench itself and are not followed.
 
 Checks seen failing
 ===================
 
-Each check added for the second review of the plan was run once against a bad input, on copies of the
-RTL in ``build/``, which the repository does not keep.
+Each check below was run once against a bad input, either on a copy of the RTL that the repository does
+not keep or on the one-slot RTL of commit 60e912e.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +271,12 @@ RTL in ``build/``, which the repository does not keep.
        receiver (for example cycle 1867 of ``hazard``, five places full).
    * - ``dec_ready`` registered twice
      - ``workload`` fails with a bundle arriving into the full four-place receiver (cycle 5756).
-   * - Idle with blocked slots on the RTL as built
-     - ``tb/run_probes.sh`` fails, see above.
+   * - Idle with blocked slots on the one-slot RTL (commit 60e912e)
+     - ``tb/run_probes.sh`` fails with the ``dpf`` gate open in 800 of 800 idle cycles, see above.
+   * - ``single`` on the one-slot RTL (commit 60e912e)
+     - The run fails at 0.143 issues per cycle, see below.
+   * - The mutant of ``dpf_top.v`` line 479 (below) on a copy of commit f840c68
+     - ``tb/run_probes.sh`` fails at cycle 619 with the ``dpf`` gate open in 800 of 800 idle cycles.
    * - A store into a started list's descriptor before its issue
      - ``tests/cases/list_store_bad.py`` exits with ``ListRuleError``.
 
@@ -301,12 +316,12 @@ when a build or a run fails, and when the scripts for the size as built differ f
 The last row is the check against a bad input (``scripts/bench_entries.sh --cases 12 20``). The hazard run
 sees issues into entries 12 and above, the blocking run sees a thread take entries past the reservation
 of 12, and the configuration run reads an ``ID`` of 0x5A161401 where 0x5A160C01 is due. A run at 16
-entries passes as well.
+entries passes as well. The three rows hold at commit f840c68, as they did on the one-slot RTL.
 
 Measured figures
 ================
 
-On the RTL at 1.136 ns the workload run gives these rates over its 2,400-cycle window.
+At commit f840c68 and 1.136 ns the workload run gives these rates over its 2,400-cycle window.
 
 .. list-table::
    :header-rows: 1
@@ -332,41 +347,51 @@ The fetch rate counts only the bundles that decode keeps, not the one presented 
 Eight threads share the loop, which hides the restart of the thread that jumps. Descriptor prefetch reads
 over the internal port only banks that no datapath request uses, so the workload places its descriptor
 lists in bank pairs 0 to 3 as blocks of four descriptors, armed again block by block, and streams its
-loads and stores through banks 8 to 15. With the lists spread over all banks the rate falls to about 0.38,
-because the datapath then takes the bank pair that the prefetcher needs about a quarter of the time.
+loads and stores through banks 8 to 15. On the one-slot RTL, with the lists spread over all banks, the
+rate fell to about 0.38, because the datapath then took the bank pair that the prefetcher needed about a
+quarter of the time. That case has not been run on the present RTL. After the window the decode receiver
+filled 19 times and the issue receiver 42 times.
 
 All twelve runs take about 0.5 s of processor time together on the RTL, and sign-off's bench check, with
-its build, about 15 s.
+its build, took 41 s at commit f840c68.
 
-The ``single`` run fails on the RTL as built, which holds one pre-decoded descriptor per thread.
+The ``single`` run passes at commit f840c68. The second column gives the figures of the one-slot RTL of
+commit 60e912e, on which it failed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 15 15 15
 
    * - Figure of ``single``
-     - Measured
+     - f840c68
+     - 60e912e
      - Goal
    * - ``single_thread_desc_rate`` (issues per cycle)
+     - 0.5000
      - 0.1430
      - 0.5
    * - ``single_thread_prefetched_burst`` (issues back to back after prefetch)
+     - 5
      - 1
      - 2 or more
+   * - ``single_thread_longest_burst`` (issues back to back in the window)
+     - 1
+     -
+     - none
 
-The thread issues one descriptor every seven cycles. Its slot empties at issue, and only then does the
-next read start over the internal port, through the multiplier and the end address into the slot. The
-burst after prefetch fails in its second cycle (cycle 3017), since nothing stands behind the one slot.
+With the shared slots the thread reads ahead of its own slot, so the prefetched list issues five
+descriptors back to back, and in the window the thread issues every second cycle. On the one-slot RTL the
+thread issued one descriptor every seven cycles. Its slot emptied at issue, and only then did the next
+read start over the internal port, through the multiplier and the end address into the slot. The burst
+after prefetch failed in its second cycle (cycle 3017), since nothing stood behind the one slot.
 
 Mutants and coverage
 ====================
 
-These figures come from ``signoff run signoff/ifu.toml --only mutants,coverage -j 3`` at commit 34be0b0,
-with 20 register file entries. No line or branch is excluded and no module is kept from mutation. Both
-checks need every run to pass without a mutant, and the ``single`` run fails on the RTL as built, so they
-were run on an exported copy of that commit whose ``design.json`` leaves out ``single``. On the checkout
-itself both checks stop with an error until ``single`` passes. The figures and the two survivors are the
-same as at commit 72715e5.
+These figures come from ``signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants -j 4``
+at commit f840c68, with 20 register file entries, in which every item passed (lock 2 of 2, design 14 of
+14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2). All twelve runs, ``single`` included, ran on the
+checkout as it stands. No line or branch is excluded and no module is kept from mutation.
 
 .. list-table::
    :header-rows: 1
@@ -376,28 +401,32 @@ same as at commit 72715e5.
      - Measured
      - Bar
    * - Mutants caught, all modules
-     - 28 of 30
+     - 27 of 30
      - 26 of 30
    * - Mutants caught, control logic
      - 20 of 20
      - 14 of 20
    * - Lines reached
-     - 100%
+     - 100% (704 of 704)
      - 90%
    * - Branches reached
-     - 100%
+     - 100% (289 of 289)
      - 90%
 
-One control mutant, ``~redir_take`` stuck at 1 in the start decode of ``thr_top``, was proved to change no
-output and replaced. Before the tests below were added the same draw caught 23 of 30 and 19 of 20, and the
-branches reached were 98.8%. Each survivor of that run got a test from the specification.
+Sign-off set aside one mutant in each draw by its own rule, without a proof, and drew another in its
+place. In the draw of all modules it is the scan enable of a clock gate stuck at 0, and in the control
+draw ``~redir_take`` stuck at 1 in the start decode of ``thr_top``.
+
+Earlier draws on the one-slot RTL left the survivors below, and each got a test from the specification.
+At that time the draw of all modules caught 23 of 30 and the control draw 19 of 20 before these tests,
+and the branches reached were 98.8%.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Survivor
-     - Test that catches it now
+     - Test added for it
    * - ``lm_top.v``, the prefetch blocked by every grant of load port 1
      - The workload run fails when ``desc_rate`` falls below 0.495. With the mutant it is 0.
    * - ``thr_top.v``, a descriptor error that leaves thread 5 waiting
@@ -413,31 +442,37 @@ branches reached were 98.8%. Each survivor of that run got a test from the speci
    * - ``ic_out.v``, the output buffer's second bundle taken while the first is killed (coverage)
      - The redirect run redirects a thread while ``dec_ready`` is low and the buffer holds two threads.
 
-Two mutants survive, and neither changes anything that the interface specification constrains.
+Three mutants survive. The first two change nothing that the interface specification constrains, and
+the third changes the enable of the prefetch unit's clock gate, which the probe build sees.
 
 * ``lm_column.v`` line 35, reset value 1 for bit 0 of column 0's ``internal_pair``. The column takes its
   reset only when its gate is open, that is when a read was in flight as reset began. The column then
   returns one false internal read in the third cycle after the unit leaves reset. Its source bit says prefetch,
-  so the fetch unit ignores it, and the prefetch unit's gate is closed at that edge. That gate opens only
-  for a list or slot that is not empty or for a configuration write, and the first write after reset
-  reaches the registers two cycles too late. A run of the reset test with probes on a copy of the RTL
-  shows three such returns after its three resets and none of them reaching the prefetcher.
+  so the fetch unit ignores it, and the prefetch unit's gate is closed at that edge. After reset that gate
+  opens only for prefetch work, a pick of the register file or a configuration write, and the first write
+  after reset reaches the registers two cycles too late. A run of the reset test with probes on a copy of
+  the one-slot RTL showed three such returns after its three resets and none of them reaching the
+  prefetcher. This has not been repeated on the present RTL.
 * ``ifu_unit_gate.v`` line 14, the enable register of the configuration gate stuck at 1. The decoder
   then takes a word that arrives during idle one cycle earlier, so its credit and any reply come one
   cycle earlier. The interface gives no latency for either, so no test of the specification can tell.
   What the gate saves is measured by the idle power script.
+* ``dpf_top.v`` line 479, bit 4 of ``~drf_slot_blocked`` inverted in ``slot_takeable``, which feeds only
+  the enable of the prefetch unit's gate. A blocked slot of thread 4 then holds the gate open, and a full
+  slot of thread 4 that is not blocked is left to the register file's pick term, which opens the same
+  gate. Every run of the bench passes with it, since the ports cannot show a clock that runs too long.
+  The probe build fails on it (see Checks seen failing), but it reads internal names and is not part of
+  sign-off's mutant check.
 
 Misses and limits
 =================
 
-* The ``single`` run fails on the RTL as built (0.143 issues per cycle for one thread, no back-to-back
-  issue), as described above. Eight threads hide this in the workload run. While it fails, sign-off's
-  coverage, mutant and gate-level checks stop at their run without mutants and judge nothing else.
-* The probe build of the idle run fails on the RTL as built: with a descriptor blocked in every slot the
-  ``dpf`` gate is open in all 800 idle cycles and the picker's candidate changes in 799 of them.
-* The idle probes read internal names, so they run only in their own build and not in sign-off's bench
-  or on netlists.
-* Two mutants survive, as described above.
+* The idle probes read internal names, so they run only in their own build and not in sign-off's bench,
+  its mutant check or on netlists.
+* Three mutants survive, as described above. The one in ``dpf_top.v`` is caught only by the probe build.
+* Sign-off set aside two mutants by its own rule and without a proof, one of them ``~redir_take`` stuck
+  at 1 in ``thr_top``.
+* Sign-off's gate-level check was not part of the run at commit f840c68.
 * ``scripts/bench_entries.sh`` is an own script outside sign-off's bench check, which runs the block as
   built.
 * Bundles presented in a redirect cycle are checked for program order but not counted.
@@ -447,4 +482,3 @@ Misses and limits
   may stop at any time.
 * The wait channel field of ``THREAD_STATE`` is checked only while the thread waits, and the fault code
   after a halt is not checked.
-* The register file content is not checked after a reset until the entry is written again.
