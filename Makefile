@@ -158,7 +158,8 @@ signoff: gds
 	signoff run signoff/ifu.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
 	python3 scripts/reset_xcheck.py || failed="$$failed reset_xcheck"; \
 	bash scripts/bench_entries.sh || failed="$$failed bench_entries"; \
-	$(MAKE) checks CHECKS_STAGES=final || failed="$$failed checks"; \
+	$(MAKE) checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff || failed="$$failed checks"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -205,3 +206,16 @@ clean:
 
 # the project's own checks on the built database
 include scripts/checks.mk
+
+# hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, and the SDC
+.PHONY: handoff
+handoff: $(STAMPS)/gds-$(GDS_HASH)
+	@mkdir -p $(BUILD_DIR)/handoff $(BUILD_DIR)/logs
+	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl > $(BUILD_DIR)/logs/handoff_slow.log 2>&1
+	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl > $(BUILD_DIR)/logs/handoff_fast.log 2>&1
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/sandgrouse_ifu.gds
+	@for view in sandgrouse_ifu.gds sandgrouse_ifu.lef sandgrouse_ifu.v sandgrouse_ifu.sdc ifu_slow.spef ifu_fast.spef \
+	    sandgrouse_ifu_slow.lib sandgrouse_ifu_fast.lib; do \
+	  test -s $(BUILD_DIR)/handoff/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: every view is in $(BUILD_DIR)/handoff"
