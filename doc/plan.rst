@@ -230,7 +230,11 @@ Clocking
 
 There is one clock, ``clk``. Its pin is on the west edge at mid-height, and the trunk runs to the block
 centre, east of bank column 3, where the unit clock gates stand. A unit gate has its enable register beside
-it, clocked from the ungated trunk, so the enable path starts and ends early in the tree. An activity gate
+it, clocked with the other registers. The gate's clock comes early from the trunk, so the short path from
+the register to the gate has the whole difference to spare, while the logic into the register gets a
+normal stage. The plan first clocked the register from the trunk too, but then the logic into it lost
+the 400 ps between the trunk's end and the registers that feed it, and missed by 474 ps at the clock tree
+stage. An activity gate
 must open for the edge right after a request or issue is decided, so it has no enable register. Its enable
 is decoded in the same cycle from registered state, and sign-off times it as a clock gating check.
 
@@ -298,8 +302,8 @@ so they stood 280 to 365 ps down it and the mean insertion at the registers was 
 
 The tree is now our own above the gates. The trunk runs from the clock pin across the banks on the upper
 layers, with one buffer in each bank channel at mid-height and one at its end east of column 3. The trunk
-end drives the three unit gates, their enable registers, and two roots: one for the 43 activity gates and
-one for the 230 ungated registers. The unit gates' clock pins then sit about 130 ps from the pin at SS.
+end drives the three unit gates and two roots: one for the activity gates and one for the ungated
+registers, the gates' enable registers among them. The unit gates' clock pins then sit about 130 ps from the pin at SS.
 The tree builder runs only below the trunk, once for each root and gated clock, and so it does not balance
 one tree against another. We balance them afterwards. Every group of registers behind one gate or root
 whose mean arrival is early against the latest group gets buffers of about 25 ps each, at the clock input of

@@ -45,7 +45,6 @@ set gate_x [expr {$banks_right + round($::env(UNIT_GATE_OFFSET) * $dbu)}]
 set gate_y [expr {min($centre_y, $ways_bottom - round(2 * $::env(UNIT_GATE_OFFSET) * $dbu))}]
 set trunk_y $gate_y
 set unit_gates {}
-set enable_registers {}
 set moved {}
 foreach name {u_gate_ic u_gate_dpf u_gate_cfg} {
   set gate [$block findInst "$name.u_gate.u_icg"]
@@ -69,7 +68,6 @@ foreach name {u_gate_ic u_gate_dpf u_gate_cfg} {
     lappend chain $driver
     set master [[$driver getMaster] getName]
     if {[string match SDFH* $master]} {
-      lappend enable_registers $driver
       break
     }
     if {![string match BUF* $master] && ![string match INV* $master]} {
@@ -89,8 +87,11 @@ puts "cts: unit gates and enable registers placed east of the banks at mid-heigh
 # Clock trunk
 # The clock pin faces bank column 0 at mid-height. The trunk crosses the banks on the upper layers
 # with a buffer in each of the two bank channels and one at its end beside the unit gates. The end
-# drives the unit gates and their enable registers directly, and two roots for the tree builder:
-# one for the activity gates and one for every other register on the ungated clock.
+# drives the unit gates directly, and two roots for the tree builder: one for the activity gates and
+# one for every register on the ungated clock. The enable registers stay beside their gates but are
+# clocked with the other registers, since their input is a full stage of logic from registers that
+# the tree clocks 400 ps after the trunk's end. The short path from them to the gate has that time
+# to spare.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set pin_y [expr {([[$clock_port getBBox] yMin] + [[$clock_port getBBox] yMax]) / 2}]
@@ -136,7 +137,7 @@ set register_root [clock_buffer clk_register_root $gate_x $trunk_y $trunk_end]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   $iterm disconnect
-  if {$inst in $unit_gates || $inst in $enable_registers} {
+  if {$inst in $unit_gates} {
     $iterm connect $trunk_end
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     $iterm connect $gate_root
