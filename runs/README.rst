@@ -98,6 +98,17 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - not run
      - 5,891 after scan swap
      - `place-2`_
+   * - grt-2
+     - e59eb9f (RTL of 60e912e)
+     - global route
+     - 1.136
+     - +0.063
+     - 0
+     - +0.015 (FF)
+     - 0
+     - not run
+     - not recorded
+     - `cts-2 and grt-2`_
 
 synth-16 and synth-20
 =====================
@@ -306,3 +317,47 @@ standard-cell power, 23.0% at 1.136 ns, and 4.961 against 21.553 mW, 23.0% at 1.
 the typical-only SRAM model, which adds 36.8 mW in the workload window and 2.32 mW of leakage in idle).
 The clock tree report gives a mean insertion of 417.3 ps at SS (355 to 498 ps) and port registers from
 -33.1 to +26.7 ps of their mean, both over the plan's figures.
+
+cts-2 and grt-2
+===============
+
+The first run of the plan's own clock trunk, at commit e59eb9f on the RTL of 60e912e (the last RTL before
+the second plan review), from place-2. The trunk has a BUFx12 in each bank channel at mid-height (x = 28.9
+and 82.3 um) and one at its end east of column 3. The tree builder ran only below it, on the two roots and
+the 44 gated clocks. The unit gates' clock pins came out at about 130 ps from the pin at SS, against 280 to
+365 ps in grt-1.
+
+The separately built trees ended 345 to 552 ps from the pin, a spread of 200 ps between groups, so the
+groups were then padded: 121 buffers of about 25 ps, at an activity gate's clock input or a unit gate's
+output, brought every group within 25 ps of 530 ps. The mean insertion at SS is 503 ps with placement
+parasitics (the stock tree of grt-1 gave 459), so the plan's 300 ps is missed by more than before. Every
+register now lies behind a gate or a root fed over the whole die, and the padding raises the early groups to
+the latest one.
+
+Two faults showed on the way. Padding after an activity gate left the gate 200 ps before its registers, and
+the store port's valid pin, which opens that gate, missed by 10 ps, so activity gates are now padded at
+their clock input. And with ``scan_en`` free in the flow, its paths to the unit gates at the trunk started
+global route at -161 ps and bought SLVT buffers. ``scan_en`` is 0 in the functional mode and its setup
+paths exist only at 10 ns, so the flow now leaves it out of setup repair and still repairs its hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at 1.136 ns
+     - Setup at 1.092 ns
+     - Hold at SS
+     - Hold at FF
+   * - cts-2
+     - +52.5 ps
+     - +11.5 ps
+     - +25.5 ps
+     - +13.0 ps
+   * - grt-2
+     - +63.2 ps
+     - +21.0 ps
+     - +30.7 ps
+     - +14.8 ps
+
+Global routing had no overflow (M2 at 31.5%, M3 at 35.8%). The run was not routed further, because the
+frozen RTL followed.
