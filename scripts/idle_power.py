@@ -115,7 +115,14 @@ def mirror_clock(vcd):
         raise PowerError(f"{vcd} has no bench clock or no clock mirror")
     header = re.sub(rf"(\$var wire 1 ){re.escape(clock_code)}( )", lambda match: match.group(1) + mirror_code + " ",
                     header)
-    vcd.write_text(header + text[header_end:])
+    # The timer's reader takes neither the bench's events nor its real numbers. An event becomes a
+    # one-bit wire, and real variables go with their values, since no netlist pin reads them.
+    header = re.sub(r"^(\s*\$var )event( )", r"\1wire\2", header, flags=re.M)
+    body = text[header_end:]
+    if re.search(r"^\s*\$var real ", header, re.M):
+        header = re.sub(r"^\s*\$var real .*\n", "", header, flags=re.M)
+        body = re.sub(r"^r\S+ \S+\n", "", body, flags=re.M)
+    vcd.write_text(header + body)
     return len(re.findall(rf"^1{re.escape(mirror_code)}$", text[header_end:], re.M))
 
 
