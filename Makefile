@@ -158,7 +158,7 @@ signoff: gds
 	signoff run signoff/ifu.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
 	python3 scripts/reset_xcheck.py || failed="$$failed reset_xcheck"; \
 	bash scripts/bench_entries.sh || failed="$$failed bench_entries"; \
-	$(MAKE) checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff || failed="$$failed checks"; \
+	$(MAKE) -k checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff || failed="$$failed checks"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"

@@ -109,6 +109,28 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - not run
      - not recorded
      - `cts-2 and grt-2`_
+   * - grt-3
+     - 6f5c0aa (frozen RTL)
+     - global route
+     - 1.136
+     - +0.054
+     - 0
+     - +0.011 (FF)
+     - 0
+     - not run
+     - 7,743 at sign-off
+     - `route-2 and signoff-3`_
+   * - route-2
+     - 5a59ce2 (frozen RTL)
+     - detailed route, fill, GDS
+     - 1.136
+     - +0.068 (sign-off)
+     - 0
+     - -0.007 (FF, sign-off)
+     - 0
+     - 0
+     - 7,743
+     - `route-2 and signoff-3`_
 
 synth-16 and synth-20
 =====================
@@ -361,3 +383,80 @@ paths exist only at 10 ns, so the flow now leaves it out of setup repair and sti
 
 Global routing had no overflow (M2 at 31.5%, M3 at 35.8%). The run was not routed further, because the
 frozen RTL followed.
+
+route-2 and signoff-3
+=====================
+
+The first full run of the frozen RTL (a428fc4, with the shared prefetch slots, blocked slots and entry
+gates from registered state), at commit 5a59ce2, in which the unit gates' enable registers are clocked
+with the other registers. The outline is the fixed one, core 215.838 x 179.820 um, 54.0% at the floorplan.
+Synthesis gave 42,902 cells with the macros (38,630 logic cells at sign-off), 8,445 flops in 8 chains of
+1,055 and 1,056. An earlier try of this run clocked the enable registers from the trunk, and the new
+prefetch gate's enable, a full stage of logic from registers 400 ps later, missed by 474 ps at the clock
+tree stage, so that try was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at 1.136 ns
+     - Setup at 1.092 ns
+     - Hold at SS
+     - Hold at FF
+   * - place-3 (ideal clocks)
+     - +60.1 ps
+     - +23.9 ps
+     - not judged
+     - not judged
+   * - cts-3
+     - +48.8 ps
+     - +22.4 ps
+     - +19.3 ps
+     - +9.7 ps
+   * - grt-3
+     - +54.1 ps
+     - +20.6 ps
+     - +12.2 ps
+     - +11.4 ps
+   * - route-2, flow extraction
+     - +63.2 ps
+     - not reported
+     - +4.7 ps
+     - -6.9 ps
+   * - signoff-3
+     - +68.4 ps
+     - not run
+     - -0.6 ps
+     - -7.3 ps
+
+Global routing had no overflow (M2 at 33.7%, M3 at 37.1%). Detailed routing took 72 minutes and ended with
+no violation, so the gap between stacked banks removed the 12 M4 markers of route-1.
+
+The whole sign-off run on route-2's GDS (``make signoff``, signoff-3) passed 24 checks, among them DRC
+(on 88 of 437 windows), LVS, IR drop (0.49%), equivalence, the RTL match, gate simulation, crossings and
+setup in both modes at every corner. It failed on hold, two electrical items, clock-pin slew and the record,
+and on two rows of ``signoff/pending`` under which nothing fails any more (the M4 markers and the port
+buffers)::
+
+    fail hold/func/FF: -0.007305 ns (at least 0), scan_in[1] to u_lm.load1_head_bank[1]_reg/SI; 12 of 18648 endpoints miss
+    fail slew/func/SS: 14 pins over; worst u_lm.u_st.u_second_gate.u_icg/ENA 0.3635 ns (at most 0.32)
+    fail slew/func/TT: 79.56 ps (at most 60), u_lm.bank[0].u_bank.wdata[7]_reg/CLK; 27 of 8445 pins over
+    SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack, electrical, record; open: clocks
+
+The hold misses are scan shift paths from one flop's output straight to the next one's scan input, which
+extraction after detailed routing makes a few ps faster than the estimates that hold repair used. The slew
+misses are nets that only the extracted parasitics show over the limit. Both call for a repair stage on the
+routed database, which is not yet in the flow. The clock-pin slew fell from 107 to 79.6 ps with a
+leaf buffer at each SRAM clock pin, and stays over the 60 ps that sign-off sets at TT.
+
+Other figures of signoff-3: standard-cell area 7,743 um2 and 54,640 placed cells, power 72.2 mW at full
+load of which 55.2 mW in the macros (estimate, typical-only SRAM model), mean clock arrival 494 ps at SS,
+port skew 52.4 ps, 0.38% SLVT.
+
+The own checks on it: scan shift passes through all 8 chains, SLVT share is 0.38%, and the clock tree
+report gives a mean insertion of 503.2 ps at SS against the plan's 300 ps, with the registers on port paths
+from -42.4 to +37.2 ps of their mean against the plan's 30 ps (both open). Idle power is 6.0% at both clocks (1.285 against 21.540 mW of standard-cell power at 1.136 ns, 1.334 against
+22.406 mW at 1.092 ns, on the final netlist with the TT parasitics, with a blocked descriptor in every slot
+during idle). The macros add 36.5 mW at full load and their 2.32 mW of Liberty leakage in idle. These rest
+on the typical-only SRAM model, so they are estimates. The hand-off views (``make handoff``) were written
+from this database.
