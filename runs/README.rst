@@ -460,3 +460,15 @@ from -42.4 to +37.2 ps of their mean against the plan's 30 ps (both open). Idle 
 during idle). The macros add 36.5 mW at full load and their 2.32 mW of Liberty leakage in idle. These rest
 on the typical-only SRAM model, so they are estimates. The hand-off views (``make handoff``) were written
 from this database.
+
+signoff-4
+=========
+
+The same database signed off again at commit 808cd70 with ``--record``, which wrote ``runs/signoff.csv``
+with the figures of the frozen RTL. Every figure of signoff-3 came out the same. The run passed 25 checks,
+and the record check failed only because its own pending row had nothing left under it::
+
+    fail pending/*: nothing fails under the pending row ifu:record:*: remove the row
+    SIGNOFF FAIL ifu (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+The row is removed, so slack, electrical and clocks, all in ``signoff/pending``, are what stays open.

@@ -1,23 +1,29 @@
 name,figure,value
-ifu,bench_cycles,6138
+ifu,bench_cycles,6569
+ifu,bench_decode_receiver_filled,19
 ifu,bench_desc_rate,0.5
 ifu,bench_fetch_rate,1
-ifu,bench_idle_end_ns,1575.06
-ifu,bench_idle_start_ns,666.264
+ifu,bench_idle_end_ns,1610.28
+ifu,bench_idle_start_ns,701.48
+ifu,bench_issue_receiver_filled,42
 ifu,bench_load_rate,2
+ifu,bench_single_thread_desc_rate,0.5
+ifu,bench_single_thread_longest_burst,1
+ifu,bench_single_thread_prefetched_burst,5
+ifu,bench_single_thread_window_cycles,2000
 ifu,bench_store_rate,1
 ifu,bench_window_cycles,2400
 ifu,bench_workload_end_ns,6500.76
 ifu,bench_workload_start_ns,3774.36
-ifu,cell_area_um2,6916.59
-ifu,core_area_um2,37655.4
-ifu,die_area_um2,39357.6
+ifu,cell_area_um2,7742.94
+ifu,core_area_um2,38812
+ifu,die_area_um2,40539.9
 ifu,excepted_endpoints,0
 ifu,exceptions,2
-ifu,hold_slack_ns,0.007671
+ifu,hold_slack_ns,-0.007305
 ifu,period_ns,1.136
-ifu,power_mw,71.5542
-ifu,setup_slack_ns,0.042474
-ifu,synth_cells,37684
-ifu,timed_endpoints,35600
-ifu,wire_length_um,467830
+ifu,power_mw,72.1555
+ifu,setup_slack_ns,0.068383
+ifu,synth_cells,42902
+ifu,timed_endpoints,38308
+ifu,wire_length_um,497203
