@@ -19,13 +19,18 @@ Views
      - ``flow/pins/ifu.pins``, committed. One line for each port, giving its edge, layer and place in order.
    * - SDC
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``, committed.
-   * - Netlist, DEF, GDS
-     - Built by the flow into ``build/ifu/`` (``final.v``, ``final.def``, ``final.gds``).
+   * - Netlist, GDS
+     - ``make handoff`` writes ``sandgrouse_ifu.v`` and ``sandgrouse_ifu.gds`` into ``build/ifu/handoff/``,
+       from the final database.
    * - SPEF
-     - Extracted by sign-off from the final database, one file for each corner.
+     - ``ifu_slow.spef`` and ``ifu_fast.spef`` in the same folder, extracted from the final wires with the
+       kit's one set of rules. Sign-off extracts its own for each corner.
    * - LEF and Liberty
-     - Abstract and timing model of the routed block, written by the flow, one Liberty file for each corner,
-       each in a session with only that corner loaded.
+     - ``sandgrouse_ifu.lef``, the abstract, and ``sandgrouse_ifu_slow.lib`` and ``sandgrouse_ifu_fast.lib``,
+       timing models at 1.136 ns with the built tree, each written in a session with only that corner
+       loaded and with ideal input transitions, so that no driving cell counts into the arcs.
+   * - SDC for the views
+     - ``sandgrouse_ifu.sdc``, the functional constraints as the timer read them for the views.
 
 Netlists, databases, GDS and SPEF are never committed. They are rebuilt from the repository by ``make``.
 
