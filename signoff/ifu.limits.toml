@@ -80,3 +80,9 @@ min = 1.99
 [[goal]]
 figure = "bench_store_rate"
 min = 0.995
+
+# Outline fixed at RTL freeze: 54% utilization at 1.2 to 1 gives a core of 215.838 x 179.820 um
+# and a die of 220.158 x 184.140 um.
+[[goal]]
+figure = "die_area_um2"
+max = 40540
