@@ -117,8 +117,11 @@ Runs
        stride 0, ranges that contain each other, the top of memory. Held ranges inside the candidate. A burst
        of eight from full slots with dependent descriptors of one thread. Errors: 0x7FC0 past 32 KB, length 0,
        thread field, the order of codes, base past 32 KB, product overflow, and an end of exactly 0x7FFF,
-       each seen in ``THREAD_STATE`` and ``STATUS``, then a start that clears the fault. The end address of
-       a walking one in length and in stride, every pair, and of random operands with ends at 0x7FFF and
+       each seen in ``THREAD_STATE`` and ``STATUS``. A list written to ``DLIST_ADDR`` and ``DLIST_COUNT`` of a
+       thread still in fault, 40 cycles later a start (thread 1) or a halt (thread 3) that clears the fault,
+       and then the list must issue, with both list registers read back before and after (see `Fault found
+       in the RTL`_). Then a start that clears the fault. The end address of a walking one in length and in
+       stride, every pair, and of random operands with ends at 0x7FFF and
        0x8000, in 32 lists that each stop at a range error (256 entries read back with their end). A
        descriptor error of a thread that waits on a channel, after which the channel rises and the thread
        stays in fault without fetching, while a waiting thread without an error wakes. Eight full slots
@@ -179,18 +182,28 @@ Runs
 The R2 and R4 cases run at the 20 entries of the block as built in these runs. The design review asks for
 R4 at 12 and 20 entries, which the next section covers.
 
-Idle probes
-===========
+Probes on internal names
+========================
 
 The interface cannot show whether a unit is clocked, and sign-off's bench may not reach inside the
-design, so two idle properties are checked by probes on internal names in a separate build.
+design, so three properties are checked by probes on internal names in a separate build.
 ``tb/ifu_tb_probe.sv`` is bound into ``ifu_tb`` and reads ``ifu_tb.dut.u_gate_dpf.clock_on`` (the enable
-register of the ``dpf`` unit gate) and ``ifu_tb.dut.u_drf.candidate`` (the issue picker's registered
-candidate) by hierarchical name. Between the idle marks of the ``idle`` run the gate must stay closed and
-the candidate must not change, and at least 500 idle cycles must be probed. ``tb/run_probes.sh`` builds
-the bench with the probe on the RTL (or on another RTL folder given as its argument), runs ``idle`` and
-fails unless the run passes and prints its ``PROBE`` line. These names belong to the RTL as it stands, so
-a change of them makes the build fail rather than pass. CI runs the probe build after sign-off.
+register of the ``dpf`` unit gate), ``ifu_tb.dut.u_drf.candidate`` (the issue picker's registered
+candidate) and the internal read port of the local memory by hierarchical name.
+
+* Between the idle marks of the ``idle`` run the gate must stay closed and the candidate must not change,
+  and at least 500 idle cycles must be probed.
+* Every internal read return (``u_lm.int_rvalid``) must answer a fill or descriptor read that the memory
+  issued since it last left reset, since a reset drops every read in flight. Returns before the first
+  reset are not judged, so the check holds from a random start.
+
+``tb/run_probes.sh`` builds the bench with the probe on the RTL (or on another RTL folder given as its
+argument), runs ``idle`` and ``reset``, and fails unless both runs pass, ``idle`` prints its
+``PROBE idle_cycles`` line and ``reset`` probed at least one internal return. These names belong to the
+RTL as it stands, so a change of them makes the build fail rather than pass. CI runs the probe build
+after sign-off. ``tb/run_probes_bad.sh`` applies ``tests/cases/probe_dpf_gate.patch`` and
+``tests/cases/probe_column_reset.patch`` to copies of the RTL under ``build/probes_bad`` and fails unless
+the probe build fails on each, for its own reason (see `Checks seen failing`_).
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +214,7 @@ a change of them makes the build fail rather than pass. CI runs the probe build 
      - ``dpf`` gate open
      - Candidate changes
    * - ``idle`` with blocked slots
-     - commit f840c68
+     - commit d4f87b2
      - 0 of 800 cycles
      - 0
    * - ``idle`` with blocked slots
@@ -213,12 +226,13 @@ a change of them makes the build fail rather than pass. CI runs the probe build 
      - 0 of 800 cycles
      - 0
 
-The probe build passes at commit f840c68 and prints
-``PROBE idle_cycles 800 dpf_gate_open_cycles 0 candidate_changes 0``. On the one-slot RTL it failed,
-because a blocked slot kept the prefetch unit clocked and the picker moved a new candidate onto the
-comparators every cycle. The present RTL leaves blocked slots out of the prefetch gate's enable and out
-of the pick until a retire releases them. The idle power script takes its activity from the window of
-this run.
+At commit d4f87b2 the probe build passes and prints
+``PROBE idle_cycles 800 dpf_gate_open_cycles 0 candidate_changes 0`` for ``idle`` and
+``PROBE internal_returns 261 unrequested_returns 0 at_open_dpf_gate 0`` for ``reset``. On the one-slot RTL
+the idle probe failed, because a blocked slot kept the prefetch unit clocked and the picker moved a new
+candidate onto the comparators every cycle. The present RTL leaves blocked slots out of the prefetch
+gate's enable and out of the pick until a retire releases them. The idle power script takes its activity
+from the window of this run.
 
 Read ports on free entries
 ==========================
@@ -248,11 +262,66 @@ issues and D1 waits on the hazard, and the script then stores a new base into D1
 error ``store to word 202, which holds descriptor 1 of thread 1's started list (record 1), before it has
 issued``, and CI fails unless it does. Looping lists of the workload are armed by the bench itself and are not followed.
 
+Fault found in the RTL
+======================
+
+A case now held in the hazard run found a missed wake-up of the prefetch unit's clock gate in the RTL of
+commit d4f87b2, and the present RTL fixes it. A thread faults on a descriptor of length 0, and its
+``DLIST_ADDR`` and ``DLIST_COUNT`` are then written while it is in fault. Prefetch goes on in every state
+but fault (see the interface's Threads section), and the written registers take effect for the next read, so
+the list must be read once a start or a halt clears the fault. In the RTL of commit d4f87b2 it was never
+read. In the cycle of the list writes the unit still sees the fault, so its busy register stays 0 and the
+gate closes again. The start or halt opens the gate for one edge as a configuration write, but the fault
+clears only at that edge, so busy cannot see it either, and nothing opens the gate until the next
+configuration write.
+
+The ``hazard`` run holds this case in its error phases, after the R1 errors have faulted seven threads. For
+thread 1 (cleared by a start) and then thread 3 (cleared by a halt) the script writes a two-descriptor list,
+reads back ``DLIST_COUNT`` and the fault state, waits 40 cycles (long enough for a gate without the fix to
+close), sends the command, and expects both descriptors to issue within 200 cycles and the list registers to
+read the end of the list and 0. ``list_written_in_fault`` in ``model/make_cases.py`` writes this part of
+``tests/cases/hazard.hex``. On the RTL of commit d4f87b2 the run fails from both starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - RTL
+     - Start
+     - First failure of ``hazard``
+   * - commit d4f87b2, before the fix
+     - zeros
+     - cycle 2522, ``descriptor 73 did not issue in 200 cycles`` (thread 1, after the start)
+   * - commit d4f87b2, before the fix
+     - ones
+     - cycle 2521, the same message
+   * - with the fix
+     - zeros and ones
+     - none, ``BENCH PASS``
+
+The halt case fails as well. After the start case has failed, the log of the zeros start shows ``descriptor
+75 did not issue in 200 cycles`` at cycle 3002, for thread 3. Thread 1's list was read only after the next
+configuration write, so its issues came after the bench had stopped waiting for them.
+
+The fix adds ``| (|(more & thr_fault))`` to ``dpf_busy`` in ``dpf_top.v``, so a faulted thread with
+descriptors left to read keeps the gate open until its fault clears. In idle no thread is in fault, so the
+gate stays closed there. With the fix all twelve runs pass from zeros and from ones, ``hazard``,
+``blocking`` and ``config`` pass at 12 entries, and the probe build passes with 0 of 800 idle cycles with
+the gate open. A first attempt that opened the gate for one more cycle after each configuration write
+(``cfg_wr_valid`` in the enable) read the first descriptor twice. The gate closed again in the cycle after
+the read started, so the unit missed the memory taking its request and offered it once more. Whatever
+opens this gate must keep it open in the cycle after a read starts.
+
+``tb/run_case.sh RUN [RTL folder]`` runs one script of the bench from zeros and from ones on the RTL or on
+another RTL folder. ``tests/cases/dpf_fault_wake.patch`` turns the present ``dpf_top.v`` back into that of
+commit d4f87b2, and ``tb/run_case_bad.sh`` applies it to a copy under ``build/cases_bad`` and fails unless
+``hazard`` fails from both starts with the message above.
+
 Checks seen failing
 ===================
 
 Each check below was run once against a bad input, either on a copy of the RTL that the repository does
-not keep or on the one-slot RTL of commit 60e912e.
+not keep, on a copy patched by a file in ``tests/cases``, or on the one-slot RTL of commit 60e912e.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +344,18 @@ not keep or on the one-slot RTL of commit 60e912e.
      - ``tb/run_probes.sh`` fails with the ``dpf`` gate open in 800 of 800 idle cycles, see above.
    * - ``single`` on the one-slot RTL (commit 60e912e)
      - The run fails at 0.143 issues per cycle, see below.
-   * - The mutant of ``dpf_top.v`` line 479 (below) on a copy of commit f840c68
-     - ``tb/run_probes.sh`` fails at cycle 619 with the ``dpf`` gate open in 800 of 800 idle cycles.
+   * - The mutant of ``dpf_top.v`` line 480 (below), ``tests/cases/probe_dpf_gate.patch`` on the RTL with
+       the fix
+     - ``tb/run_probes.sh`` fails at cycle 619 of ``idle`` with the ``dpf`` gate open in 800 of 800 idle
+       cycles. ``tb/run_probes_bad.sh`` expects this failure.
+   * - The mutant of ``lm_column.v`` line 35 (below), ``tests/cases/probe_column_reset.patch`` on commit
+       d4f87b2
+     - ``tb/run_probes.sh`` fails in ``reset`` with three internal returns that nothing asked for, at
+       cycles 637, 733 and 832, each in the third cycle after the memory unit left reset.
+       ``tb/run_probes_bad.sh`` expects this failure.
+   * - ``tests/cases/dpf_fault_wake.patch``, the RTL of commit d4f87b2 before the fix
+     - ``hazard`` fails at cycle 2522 from zeros and 2521 from ones with ``descriptor 73 did not issue in
+       200 cycles``, see `Fault found in the RTL`_. ``tb/run_case_bad.sh`` expects this failure.
    * - A store into a started list's descriptor before its issue
      - ``tests/cases/list_store_bad.py`` exits with ``ListRuleError``.
 
@@ -389,9 +468,11 @@ Mutants and coverage
 ====================
 
 These figures come from ``signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants -j 4``
-at commit f840c68, with 20 register file entries, in which every item passed (lock 2 of 2, design 14 of
-14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2). All twelve runs, ``single`` included, ran on the
-checkout as it stands. No line or branch is excluded and no module is kept from mutation.
+on the RTL with the fix in ``dpf_top.v`` and the ``hazard`` run that holds the list written in fault, with
+20 register file entries. Every item passed (lock 2 of 2, design 14 of 14, bench 15 of 15, coverage 3 of 3,
+mutants 2 of 2). The bench check took 39 s with its build, and the twelve runs 0.42 s of processor time.
+At commit d4f87b2, before the fix, the control draw caught 20 of 20 and the other figures were the same.
+No line or branch is excluded and no module is kept from mutation.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +485,7 @@ checkout as it stands. No line or branch is excluded and no module is kept from 
      - 27 of 30
      - 26 of 30
    * - Mutants caught, control logic
-     - 20 of 20
+     - 19 of 20
      - 14 of 20
    * - Lines reached
      - 100% (704 of 704)
@@ -413,9 +494,12 @@ checkout as it stands. No line or branch is excluded and no module is kept from 
      - 100% (289 of 289)
      - 90%
 
-Sign-off set aside one mutant in each draw by its own rule, without a proof, and drew another in its
-place. In the draw of all modules it is the scan enable of a clock gate stuck at 0, and in the control
-draw ``~redir_take`` stuck at 1 in the start decode of ``thr_top``.
+Sign-off set aside one mutant of the draw of all modules by its own rule, without a proof, and drew another
+in its place. It is the scan enable of a clock gate stuck at 0 (number 19). At commit d4f87b2 it also set
+aside ``~redir_take`` stuck at 1 in the start decode of ``thr_top`` (number 105, control draw), whose
+proof then finished in 2.4 s. On the RTL with the fix the same proof ran out of its processor time after
+12 s, so the mutant now counts as a survivor. The fix in ``dpf_top.v`` is the only RTL change between the
+two runs.
 
 Earlier draws on the one-slot RTL left the survivors below, and each got a test from the specification.
 At that time the draw of all modules caught 23 of 30 and the control draw 19 of 20 before these tests,
@@ -442,37 +526,74 @@ and the branches reached were 98.8%.
    * - ``ic_out.v``, the output buffer's second bundle taken while the first is killed (coverage)
      - The redirect run redirects a thread while ``dec_ready`` is low and the buffer holds two threads.
 
-Three mutants survive. The first two change nothing that the interface specification constrains, and
-the third changes the enable of the prefetch unit's clock gate, which the probe build sees.
+Three mutants survive in the draw of all modules, numbers 16, 22 and 25 of ``mutants/mutants.csv``, and one
+in the control draw, number 105. None of them changes what the interface specification constrains, so no
+port test of the specification can catch them. To see what the ports do show, we ran the RTL of commit
+d4f87b2 and a mutated copy side by side in every run of the bench as it then stood, from a start of zeros
+and of ones, and compared every output in every cycle. That comparison
+and the mutated copies stay in the build folder. It was seen failing on a copy with a wrong ``ID`` value,
+where it found the difference at the first read of ``ID``.
 
 * ``lm_column.v`` line 35, reset value 1 for bit 0 of column 0's ``internal_pair``. The column takes its
   reset only when its gate is open, that is when a read was in flight as reset began. The column then
-  returns one false internal read in the third cycle after the unit leaves reset. Its source bit says prefetch,
-  so the fetch unit ignores it, and the prefetch unit's gate is closed at that edge. After reset that gate
-  opens only for prefetch work, a pick of the register file or a configuration write, and the first write
-  after reset reaches the registers two cycles too late. A run of the reset test with probes on a copy of
-  the one-slot RTL showed three such returns after its three resets and none of them reaching the
-  prefetcher. This has not been repeated on the present RTL.
+  returns an internal read that nothing asked for in the third cycle after the unit leaves reset (cycle
+  r+4 in the terms of the interface's Reset section). The probe build on
+  ``tests/cases/probe_column_reset.patch`` shows this after each of the three resets in mid-traffic of
+  the ``reset`` run (cycles 637, 733 and 832, with tags 8, 0 and 8), and none after the fourth reset,
+  when every gate is closed. Each return has the prefetch source bit, so the fetch unit ignores it, and
+  the prefetch unit's gate is closed at that edge. Its enable in cycle r+3 can come from prefetch work,
+  a pick of the register file or a configuration write. The first two have nothing to act on after a
+  reset, and the first write after reset reaches the registers two cycles too late. Had the gate been
+  open, the return would have filled a slot and issued a descriptor that no list holds.
+
+  The side-by-side runs show what the ports can see. Outputs differ only in the ``reset`` run, in 12
+  cycles, all on ``dp_ld0_rdata`` and ``dp_ld1_rdata`` while their ``rvalid`` is low. The false return
+  opens the gate of the memory's output registers, which then load 0 into the load data where the RTL
+  holds the last returned word. The interface gives load data no value while ``rvalid`` is low, and the
+  RTL itself loads 0 there whenever another port or the internal port returns, so a test that held the
+  load data still would fail on the RTL. The probe build is the only check that catches this mutant.
 * ``ifu_unit_gate.v`` line 14, the enable register of the configuration gate stuck at 1. The decoder
   then takes a word that arrives during idle one cycle earlier, so its credit and any reply come one
   cycle earlier. The interface gives no latency for either, so no test of the specification can tell.
   What the gate saves is measured by the idle power script.
-* ``dpf_top.v`` line 479, bit 4 of ``~drf_slot_blocked`` inverted in ``slot_takeable``, which feeds only
+* ``dpf_top.v`` line 480, bit 4 of ``~drf_slot_blocked`` inverted in ``slot_takeable``, which feeds only
   the enable of the prefetch unit's gate. A blocked slot of thread 4 then holds the gate open, and a full
   slot of thread 4 that is not blocked is left to the register file's pick term, which opens the same
-  gate. Every run of the bench passes with it, since the ports cannot show a clock that runs too long.
-  The probe build fails on it (see Checks seen failing), but it reads internal names and is not part of
-  sign-off's mutant check.
+  gate in every such cycle. The mutant therefore only adds edges to the prefetch unit's clock. In the
+  side-by-side runs no output differs in any cycle of the 24 runs, although the mutated gate is open in
+  800 of the 800 idle cycles. An edge added to a gate whose closing is safe changes nothing at the
+  outputs, so a port test that tells this mutant apart must find a cycle in which the RTL's gate is
+  closed when the unit has work, and such a test fails on the RTL. The search for one found exactly that
+  fault (see `Fault found in the RTL`_). On the RTL of commit d4f87b2, a variant of that case with a
+  descriptor of thread 4 blocked in its slot while thread 1's fault was cleared passed on the mutant and
+  failed on the RTL. The fix opens the gate in that case too. The variant was not run again.
+
+  The idle rule of the interface (only control state is clocked in idle) can be seen at the ports only
+  as data outputs that hold, and this mutant changes no output. The probe build catches it, but it
+  cannot move into sign-off's bench. With ``tb/ifu_tb_probe.sv`` added to the bench files of a copy of
+  ``design.json`` in the build folder, sign-off's design check fails ``bench/inside`` with 13 places where
+  the bench reaches inside the design. The names would not hold either: the mutant runs simulate a
+  flattened netlist, and the synthesized and final netlists are flat too, where the enable register is
+  ``\u_gate_dpf.clock_on`` and the gate cell is ``ICGx2_ASAP7_75t_R`` after synthesis and
+  ``ICGx4_ASAP7_75t_L`` after the flow. One hierarchical name cannot serve the RTL, the mutant runs and
+  the gate-level runs.
+* ``thr_top.v`` line 101, ``~redir_take`` stuck at 1 in ``start_hit``. A start command for a thread is then
+  also passed to the fetch unit in a cycle in which the same thread's redirect is taken, and it clears the
+  thread's fault code. The fetch unit gives the redirect priority for the new address, and a thread whose
+  redirect is taken is running and so has no fault code, so we expect the ports to show little or nothing.
+  A port test would also have to land the command in the redirect's cycle, but the interface leaves free
+  the moment a configuration command takes effect, so the bench cannot aim at that cycle.
 
 Misses and limits
 =================
 
-* The idle probes read internal names, so they run only in their own build and not in sign-off's bench,
-  its mutant check or on netlists.
-* Three mutants survive, as described above. The one in ``dpf_top.v`` is caught only by the probe build.
-* Sign-off set aside two mutants by its own rule and without a proof, one of them ``~redir_take`` stuck
-  at 1 in ``thr_top``.
-* Sign-off's gate-level check was not part of the run at commit f840c68.
+* The probes read internal names, so they run only in their own build and not in sign-off's bench, its
+  mutant check or on netlists.
+* Four mutants survive, as described above. The ones in ``dpf_top.v`` and ``lm_column.v`` are caught
+  only by the probe build, and the ones in ``ifu_unit_gate.v`` and ``thr_top.v`` by nothing.
+* Sign-off set aside one mutant by its own rule and without a proof, the scan enable of a clock gate.
+* Sign-off's gate-level check was not part of the run with the fix, nor at commit d4f87b2.
+* CI and make run neither ``tb/run_case_bad.sh`` nor ``tb/run_probes_bad.sh``.
 * ``scripts/bench_entries.sh`` is an own script outside sign-off's bench check, which runs the block as
   built.
 * Bundles presented in a redirect cycle are checked for program order but not counted.

@@ -840,6 +840,8 @@ def hazard():
     script.add(WAIT_ALL_ISSUED, b=300)
     script.add(WAIT_RETIRED, b=200)
 
+    list_written_in_fault(script, place)
+
     # a start clears the fault, and the thread's list works again
     script.phase()
     script.set_start(2, CODE_BASE)
@@ -863,6 +865,46 @@ def hazard():
     end_address_sweep(script, place)
     fault_while_waiting(script, place)
     return script
+
+
+def list_written_in_fault(script, place):
+    """A list written while its thread is in fault, read once a start (thread 1) or a halt (thread 3) clears it."""
+    script.phase()
+    script.add(DEC_READY, sub=READY_HIGH)
+    script.set_start(1, CODE_BASE + 0x40)
+    for thread, command in ((1, "start"), (3, "halt")):
+        assert script.registers.state[thread] == ref.STATE_FAULT
+        chosen = [script.descriptor(thread, 0x6400 + 0x100 * thread, 2, 8, ref.TYPE_WORD),
+                  script.descriptor(thread, 0x6480 + 0x100 * thread, 2, 8, ref.TYPE_WORD, writes=True)]
+        where = place(thread, chosen)[0]
+        script.store_image(script.store_list(where, chosen))
+        identities = script.place_list(thread, where, chosen, arm=False)
+
+        # Nothing is read while the thread is in fault. A prefetch gate that closes here and misses
+        # the fault's clear never reads the list.
+        script.write(ref.thread_register(thread, ref.DLIST_ADDR), where)
+        script.write(ref.thread_register(thread, ref.DLIST_COUNT), len(chosen))
+        script.lists.start(thread, where, identities)
+        script.read(ref.thread_register(thread, ref.DLIST_COUNT))
+        script.read(ref.thread_register(thread, ref.THREAD_STATE), mask=0x33)
+        script.config_wait()
+        script.add(WAIT, a=40)
+        if command == "start":
+            script.go(thread)
+        else:
+            script.halt(thread)
+        script.config_wait()
+        for identity in identities:
+            script.add(WAIT_ISSUED, a=identity, b=200)
+        script.registers.dlist_address[thread] = (where + 16 * len(chosen)) & 0x7FF0
+        script.registers.dlist_count[thread] = 0
+        script.read(ref.thread_register(thread, ref.DLIST_ADDR))
+        script.read(ref.thread_register(thread, ref.DLIST_COUNT))
+        script.add(WAIT_RETIRED, b=100)
+        if command == "start":
+            script.halt(thread)
+        script.read(ref.thread_register(thread, ref.THREAD_STATE), mask=0x03, poll=20)
+        script.config_wait()
 
 
 def operand_fits(base, length, stride, kind):

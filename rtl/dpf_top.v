@@ -475,7 +475,8 @@ module dpf_top (
   // the next cycle: a read that can start, a count written in this cycle, a read under way, a
   // fault to report, a move into an empty own slot, or a full slot that the register file may
   // take. Blocked slots and lists behind them do not count, and the register file's own pick
-  // term opens the gate for a slot that a retire unblocks.
+  // term opens the gate for a slot that a retire unblocks. A faulted thread with a list to read
+  // keeps the gate open, since busy cannot see its fault clear while the gate is closed.
   wire [7:0] slot_takeable = dpf_slot_valid & ~drf_slot_blocked & ~thr_fault;
 
   always @(posedge clk) begin
@@ -483,7 +484,7 @@ module dpf_top (
       dpf_busy <= 1'b0;
     else
       dpf_busy <= (|walk_own) | (|walk_shared) | (|write_list_count) | (|own_pending) | (|(shared_busy & ~shared_full))
-                  | dpf_fault_valid | (|report_ready) | dpf_move_now | (|slot_takeable);
+                  | dpf_fault_valid | (|report_ready) | dpf_move_now | (|slot_takeable) | (|(more & thr_fault));
   end
 
 endmodule

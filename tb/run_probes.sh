@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Idle run with the probes of tb/ifu_tb_probe.sv: tb/run_probes.sh [RTL folder] [idle script]
+# Idle and reset runs with the probes of tb/ifu_tb_probe.sv: tb/run_probes.sh [RTL folder] [idle script]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
-OUT=build/probes
+OUT="${PROBE_OUT:-build/probes}"
 RTL_FOLDER="${1:-rtl}"
 SCRIPT="${2:-tests/cases/idle.hex}"
 
@@ -37,14 +37,33 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
+failed=0
+
+# idle window: gate closed and candidate held
 log="$OUT/idle.log"
 timeout 120 "$OUT/obj/bench" +verilator+seed+1 +test=idle "+script=$SCRIPT" +period_ns=1.136 > "$log" 2>&1 || true
-grep -E 'PROBE|BENCH FAIL' "$log" | head -12 || true
+grep -E '^PROBE idle|BENCH FAIL' "$log" | head -12 || true
 if ! grep -q '^PROBE idle_cycles' "$log"; then
-  echo "run_probes: FAIL, the idle window was never probed"
-  exit 1
+  echo "run_probes: idle FAIL, the idle window was never probed"
+  failed=1
+elif [[ "$(grep '^BENCH ' "$log" | tail -1)" != "BENCH PASS" ]] || grep -q -E 'BENCH FAIL|%Error' "$log"; then
+  echo "run_probes: idle FAIL"
+  failed=1
 fi
-if [[ "$(grep '^BENCH ' "$log" | tail -1)" != "BENCH PASS" ]] || grep -q -E 'BENCH FAIL|%Error' "$log"; then
+
+# resets in mid-traffic: no internal read return that nothing asked for
+log="$OUT/reset.log"
+timeout 120 "$OUT/obj/bench" +verilator+seed+1 +test=reset +period_ns=1.136 > "$log" 2>&1 || true
+grep -E '^PROBE internal|BENCH FAIL' "$log" | head -12 || true
+if ! grep -q -E '^PROBE internal_returns [1-9]' "$log"; then
+  echo "run_probes: reset FAIL, no internal read return was probed"
+  failed=1
+elif [[ "$(grep '^BENCH ' "$log" | tail -1)" != "BENCH PASS" ]] || grep -q -E 'BENCH FAIL|%Error' "$log"; then
+  echo "run_probes: reset FAIL"
+  failed=1
+fi
+
+if [[ $failed -ne 0 ]]; then
   echo "run_probes: FAIL"
   exit 1
 fi
