@@ -30,6 +30,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT CHANNEL_W
 export ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SCAN_CHAINS SETUP_MARGIN_PS REPAIR_PERIOD_PS REPORT_PERIODS_PS
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CELL CTS_PAD_BUFFER UNIT_GATE_OFFSET HOLD_MARGIN_PS HOLD_BUFFER_PERCENT
 export ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS DETAILED_ROUTE_ITERATIONS RCX_RULES ROUTE_STEP
+export ECO_HOLD_MARGIN_PS ECO_BUFFER_PERCENT ECO_SLEW_MARGIN ECO_CAP_MARGIN CLOCK_SLEW_LIMIT_PS TYPICAL_LIBS
 export FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY
 
 # stage inputs: files whose content counts, and settings whose values count
@@ -52,6 +53,10 @@ GRT_FILES := $(OPENROAD_FILES) flow/route.tcl flow/report.tcl flow/report_tree.t
 GRT_VARS := $(PLACE_VARS) HOLD_MARGIN_PS HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS
 ROUTE_FILES := $(GRT_FILES)
 ROUTE_VARS := $(OPENROAD_VARS) ROUTING_LAYERS DETAILED_ROUTE_ITERATIONS RCX_RULES
+ECO_FILES := $(OPENROAD_FILES) flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/clock_slew.tcl flow/report.tcl \
+  flow/report_tree.tcl
+ECO_VARS := $(OPENROAD_VARS) TYPICAL_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS DETAILED_ROUTE_ITERATIONS RCX_RULES \
+  ECO_HOLD_MARGIN_PS ECO_BUFFER_PERCENT ECO_SLEW_MARGIN ECO_CAP_MARGIN CLOCK_SLEW_LIMIT_PS
 FINAL_FILES := $(OPENROAD_FILES) flow/final.tcl
 FINAL_VARS := $(OPENROAD_VARS) FILL_CELLS
 GDS_FILES_READ := $(KLAYOUT_TECH) $(STREAM_SCRIPT)
@@ -67,11 +72,12 @@ PLACE_HASH := $(call stage_hash,$(GPL_HASH),$(PLACE_FILES),$(PLACE_VARS))
 CTS_HASH := $(call stage_hash,$(PLACE_HASH),$(CTS_FILES),$(CTS_VARS))
 GRT_HASH := $(call stage_hash,$(CTS_HASH),$(GRT_FILES),$(GRT_VARS))
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH),$(ROUTE_FILES),$(ROUTE_VARS))
-FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),$(FINAL_FILES),$(FINAL_VARS))
+ECO_HASH := $(call stage_hash,$(ROUTE_HASH),$(ECO_FILES),$(ECO_VARS))
+FINAL_HASH := $(call stage_hash,$(ECO_HASH),$(FINAL_FILES),$(FINAL_VARS))
 GDS_HASH := $(call stage_hash,$(FINAL_HASH),$(GDS_FILES_READ),$(GDS_VARS))
 
 # a stage whose database is gone runs again, whatever its stamp says
-$(foreach stage,synth.v floorplan.odb gpl.odb place.odb cts.odb grt.odb route.odb final.odb,\
+$(foreach stage,synth.v floorplan.odb gpl.odb place.odb cts.odb grt.odb route.odb eco.odb final.odb,\
   $(if $(wildcard $(BUILD_DIR)/$(stage)),,$(shell rm -f $(STAMPS)/$(basename $(stage))-*)))
 $(if $(wildcard $(BUILD_DIR)/final.gds),,$(shell rm -f $(STAMPS)/gds-*))
 
@@ -92,7 +98,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan gpl place cts grt route final gds signoff cells check-floorplan test-check-floorplan clean
+.PHONY: synth floorplan gpl place cts grt route eco final gds signoff cells check-floorplan test-check-floorplan clean
 
 # the floorplan check reads the latest placed database
 CHECKED_DB ?= $(firstword $(wildcard $(BUILD_DIR)/place.odb $(BUILD_DIR)/gpl.odb) $(BUILD_DIR)/gpl.odb)
@@ -106,6 +112,7 @@ place: $(STAMPS)/place-$(PLACE_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
 grt: $(STAMPS)/grt-$(GRT_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
+eco: $(STAMPS)/eco-$(ECO_HASH)
 final: $(STAMPS)/final-$(FINAL_HASH)
 gds: $(STAMPS)/gds-$(GDS_HASH)
 
@@ -137,29 +144,44 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/grt-$(GRT_HASH)
 	$(call run_stage,route,ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
 	@grep -E "^(route|timing):" $(BUILD_DIR)/logs/route.log
 
-$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+$(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	$(call run_stage,eco,bash flow/eco.sh)
+	@grep -E "^(eco|timing|clock):" $(BUILD_DIR)/logs/eco.log
+
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/eco-$(ECO_HASH)
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 	@grep -E "^(final|supply):" $(BUILD_DIR)/logs/final.log
 
 # The GDS is streamed from the final DEF with the platform's layer map. The KLayout technology
 # names its LEFs relative to the DEF's folder, so the flow writes its own copy there.
-$(STAMPS)/gds-$(GDS_HASH): | $(STAMPS)/final-$(FINAL_HASH)
+# $(call stream_gds,folder): GDS of the folder's final DEF
+define stream_gds
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
-	$(call run_stage,gds,klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.gds \
-	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(STREAM_SCRIPT))
-	@! grep -E "ERROR" $(BUILD_DIR)/logs/gds.log || { echo "gds: the stream has errors"; exit 1; }
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(1)
+	@mkdir -p $(1)/logs
+	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(STREAM_SCRIPT) > $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; echo "gds failed"; exit 1; }
+	@! grep -E "ERROR" $(1)/logs/gds.log || { echo "gds: the stream has errors"; exit 1; }
+endef
 
-# The whole sign-off of the routed database, then the project's own checks on it. It runs for hours.
-# Every part runs, and the target fails if any of them failed.
+$(STAMPS)/gds-$(GDS_HASH): | $(STAMPS)/final-$(FINAL_HASH)
+	@rm -f $(STAMPS)/gds-*
+	$(call stream_gds,$(BUILD_DIR))
+	@touch $@
+
+# The whole sign-off of the routed database, then the project's own checks and hand-off views, then the
+# 915 MHz round and the same for its database. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS adds to both sign-off runs (--record, --release).
 signoff: gds
 	@failed=""; \
-	signoff run signoff/ifu.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
+	signoff run signoff/ifu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
 	python3 scripts/reset_xcheck.py || failed="$$failed reset_xcheck"; \
 	bash scripts/bench_entries.sh || failed="$$failed bench_entries"; \
-	$(MAKE) -k checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff || failed="$$failed checks"; \
+	$(MAKE) -k checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff IDLE_PERIODS=1.136 || failed="$$failed checks"; \
+	$(MAKE) check-pins || failed="$$failed pins"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) signoff-eco915 || failed="$$failed eco915"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -207,15 +229,28 @@ clean:
 # the project's own checks on the built database
 include scripts/checks.mk
 
-# hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, and the SDC
+# hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, and the SDC of each mode
+HANDOFF_VIEWS := sandgrouse_ifu.gds sandgrouse_ifu.lef sandgrouse_ifu.v sandgrouse_ifu_func.sdc sandgrouse_ifu_shift.sdc \
+  ifu_slow.spef ifu_fast.spef sandgrouse_ifu_slow.lib sandgrouse_ifu_fast.lib
+
+# $(call write_handoff,folder,period in ps)
+define write_handoff
+	@mkdir -p $(1)/handoff $(1)/logs
+	@for step in slow fast shift; do \
+	  BUILD_DIR=$(1) HANDOFF_STEP=$$step HANDOFF_PERIOD_PS=$(2) $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$$step.log 2>&1 \
+	    || { tail -20 $(1)/logs/handoff_$$step.log; echo "handoff: the $$step session failed"; exit 1; }; \
+	done
+	cp $(1)/final.gds $(1)/handoff/sandgrouse_ifu.gds
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(1)/handoff/$$view || { echo "handoff: $$view is missing or empty in $(1)/handoff"; exit 1; }; \
+	done
+	@echo "handoff: every view is in $(1)/handoff"
+endef
+
 .PHONY: handoff
 handoff: $(STAMPS)/gds-$(GDS_HASH)
-	@mkdir -p $(BUILD_DIR)/handoff $(BUILD_DIR)/logs
-	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl > $(BUILD_DIR)/logs/handoff_slow.log 2>&1
-	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl > $(BUILD_DIR)/logs/handoff_fast.log 2>&1
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/sandgrouse_ifu.gds
-	@for view in sandgrouse_ifu.gds sandgrouse_ifu.lef sandgrouse_ifu.v sandgrouse_ifu.sdc ifu_slow.spef ifu_fast.spef \
-	    sandgrouse_ifu_slow.lib sandgrouse_ifu_fast.lib; do \
-	  test -s $(BUILD_DIR)/handoff/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
-	done
-	@echo "handoff: every view is in $(BUILD_DIR)/handoff"
+	$(call write_handoff,$(BUILD_DIR),1136)
+
+include scripts/pins.mk
+include eco/checks.mk
+include eco/eco915.mk

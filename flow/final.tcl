@@ -1,6 +1,6 @@
 # Final database: filler cells in every row, supplies connected, database and DEF for the GDS.
 source flow/setup.tcl
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -27,6 +27,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS := $(call cell_lefs,$(REPAIR_VT))
 SLOW_LIBS := $(call corner_libs,SS,$(REPAIR_VT)) $(MACRO_LIBS)
 FAST_LIBS := $(call corner_libs,FF,$(REPAIR_VT)) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call corner_libs,TT,$(REPAIR_VT)) $(MACRO_LIBS)
 
 # Fractional drives block pin access. The scan and clock gate cells are placed by the flow and the
 # RTL only, and DFFHQx4 has no scan twin.
@@ -81,6 +82,15 @@ ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 CONGESTION_ITERATIONS := 50
 DETAILED_ROUTE_ITERATIONS := 64
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Repair on the routed database. The flow's typical-corner clock-pin slew matched sign-off's on route-2
+# (79.6 ps), so leaves are moved above 56 ps. Net slew and capacitance keep 15% and 10% inside their
+# limits, and hold 5 ps.
+CLOCK_SLEW_LIMIT_PS := 56
+ECO_SLEW_MARGIN := 15
+ECO_CAP_MARGIN := 10
+ECO_HOLD_MARGIN_PS := 5
+ECO_BUFFER_PERCENT := 5
 
 # fill and GDS: every row filled with fillers of each Vt (the implant must match its neighbours), the cells' GDS merged into the stream of the final DEF; the
 # SRAM abstracts have no GDS and stay empty cells

@@ -68,8 +68,11 @@ test-scan-shift:
 
 # SLVT share, against the specification's 25 % and the plan's 10 % at 880 MHz
 
+# the ECO database is held to the specification's 25 % only (SLVT_ARGS=--no-plan)
+SLVT_ARGS ?=
+
 check-slvt-share:
-	python3 scripts/slvt_share.py $(CHECKS_SOURCE) --work $(CHECKS_DIR)/slvt
+	python3 scripts/slvt_share.py $(CHECKS_SOURCE) $(SLVT_ARGS) --work $(CHECKS_DIR)/slvt
 
 test-slvt-share:
 	@mkdir -p $(CHECKS_DIR)/slvt_bad
@@ -105,8 +108,10 @@ test-clock-tree:
 
 # idle against full-load standard-cell power at 1.136 and 1.092 ns, against the specification's 15 %
 
+IDLE_PERIODS ?= 1.136 1.092
+
 check-idle-power:
-	python3 scripts/idle_power.py $(CHECKS_POWER_SOURCE) --work $(CHECKS_DIR)/power
+	python3 scripts/idle_power.py $(CHECKS_POWER_SOURCE) --periods $(IDLE_PERIODS) --work $(CHECKS_DIR)/power
 
 test-idle-power:
 	@mkdir -p $(CHECKS_DIR)/power_bad
@@ -119,3 +124,24 @@ test-idle-power:
 	  "clock pins behind a gate have no activity")
 	$(call expect_failure,power_gate_open,python3 scripts/idle_power.py --odb $(CHECKS_DIR)/power_bad/gate_open.odb \
 	  --periods 1.136 --work $(CHECKS_DIR)/power_gate_open,"u_gate_ic.u_gate.u_icg.$$" "FAIL at 1.136 ns")
+
+# bump feed points in both sign-off configurations against the routed M9 straps
+
+BUMPS_DB ?= build/ifu/final.odb
+BUMP_SOURCES = openroad -python -no_splash scripts/bump_sources.py --odb $(BUMPS_DB)
+
+.PHONY: check-bumps test-check-bumps
+check-bumps:
+	$(BUMP_SOURCES) --config signoff/ifu.toml --check
+	$(BUMP_SOURCES) --config signoff/ifu_eco915.toml --check
+
+test-check-bumps:
+	@mkdir -p $(CHECKS_DIR)/bumps_bad
+	sed 's/\["M9", 28.96, 25.0\]/["M9", 30.0, 25.0]/' signoff/ifu.toml > $(CHECKS_DIR)/bumps_bad/moved.toml
+	grep -v "^# end of bump feed points" signoff/ifu.toml > $(CHECKS_DIR)/bumps_bad/no_marker.toml
+	$(call expect_failure,bumps_moved,$(BUMP_SOURCES) --config $(CHECKS_DIR)/bumps_bad/moved.toml --check,\
+	  "differ from the straps")
+	$(call expect_failure,bumps_no_marker,$(BUMP_SOURCES) --config $(CHECKS_DIR)/bumps_bad/no_marker.toml --check,\
+	  "has no marker lines")
+	$(call expect_failure,bumps_missing,$(BUMP_SOURCES:build/ifu/final.odb=$(CHECKS_DIR)/bumps_bad/none.odb) \
+	  --config signoff/ifu.toml --check,"cannot read")
