@@ -92,6 +92,9 @@ puts "cts: unit gates and enable registers placed east of the banks at mid-heigh
 # clocked with the other registers, since their input is a full stage of logic from registers that
 # the tree clocks 400 ps after the trunk's end. The short path from them to the gate has that time
 # to spare.
+# The bank column gates take their clock from the trunk buffer in the nearest bank channel. From the
+# activity root at the trunk's end their clock ran back west across the banks, and their trees
+# were the latest of all, so every other group was padded up to them.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set pin_y [expr {([[$clock_port getBBox] yMin] + [[$clock_port getBBox] yMax]) / 2}]
@@ -127,25 +130,73 @@ foreach iterm [$clock_net getITerms] {
 }
 set net $clock_net
 set index 0
+set channel_nets {}
 foreach {x y} [list [lindex $channels 0] $pin_y [lindex $channels 1] $pin_y $gate_x $trunk_y] {
   set net [clock_buffer clk_trunk_$index $x $y $net]
+  if {$index < [llength $channels]} {
+    lappend channel_nets $x $net
+  }
   incr index
 }
 set trunk_end $net
 set gate_root [clock_buffer clk_gate_root $gate_x $trunk_y $trunk_end]
 set register_root [clock_buffer clk_register_root $gate_x $trunk_y $trunk_end]
+
+# the mean x of the banks that a gate clocks directly, or "" for a gate without banks
+proc bank_column_x {gate} {
+  set xs {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      lassign [$inst getLocation] x
+      lappend xs [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+set column_gates {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   $iterm disconnect
   if {$inst in $unit_gates} {
     $iterm connect $trunk_end
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    $iterm connect $gate_root
+    set column_x [bank_column_x $inst]
+    if {$column_x eq ""} {
+      $iterm connect $gate_root
+      continue
+    }
+    set best ""
+    foreach {x net} $channel_nets {
+      if {$best eq "" || abs($x - $column_x) < $best_distance} {
+        set best $net
+        set best_distance [expr {abs($x - $column_x)}]
+      }
+    }
+    $iterm connect $best
+    lappend column_gates "[$inst getName] on [$best getName]"
   } else {
     $iterm connect $register_root
   }
 }
+if {![llength $column_gates]} {
+  error "no clock gate drives a bank"
+}
+puts "cts: bank column gates on the channel buffers: [join $column_gates {, }]"
 detailed_placement
+
+# The tree builder moves each clock gate and root that it starts from to the middle of its sinks.
+# The trunk's end, the unit gates and their enable registers are held in place while it runs, since
+# the plan puts them together at the trunk's end.
+set held {}
+foreach name [concat $moved clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_gate_root clk_register_root] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
 puts [format "cts: clock trunk through the bank channels at x = %s um to the unit gates" \
   [join [lmap x $channels {format %.1f [expr {double($x) / $dbu}]}] " and "]]
 
@@ -183,8 +234,152 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -clk_nets [join $tree_nets " "]
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Leaf slew
+# Sign-off holds register clock-pin slew at the typical corner to 60 ps, while the tree builder
+# sizes its buffers at the slow corner with no such limit. CLOCK_SLEW_PS is the slow-corner slew that
+# keeps a leaf under 60 ps at the typical corner. The tree builder also hangs a few registers straight
+# on its branch buffers, up to 100 um apart. A leaf over the limit is split into groups of sinks
+# within the cluster diameter, each behind a leaf buffer of its own among them. A leaf that is one
+# group already has its driver moved among its sinks, and one still over the limit after that gets
+# the next larger clock buffer.
+proc leaf_slews {} {
+  set worst [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+      dict set worst $net $slew
+    }
+  }
+  return $worst
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+proc centre {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+estimate_parasitics -placement
+set radius [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu / 2)}]
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set slow_leaves 0
+set leaves_moved 0
+set leaves_split 0
+set split_count 0
+foreach {net slew} [leaf_slews] {
+  if {$slew <= $::env(CLOCK_SLEW_PS)} {
+    continue
+  }
+  incr slow_leaves
+  set box [$net getTermBBox]
+  puts [format "cts: leaf %s at %.1f ps from the tree builder, %d pins over %.1f x %.1f um" [$net getName] $slew \
+    [llength [$net getITerms]] [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set pending {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend pending [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $pending {
+      lassign $sink - x y
+      if {abs($x - $seed_x) <= $radius && abs($y - $seed_y) <= $radius} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set pending $rest
+  }
+  if {[llength $groups] == 1} {
+    $driver setLocation {*}[centre [lindex $groups 0]]
+    $driver setPlacementStatus PLACED
+    incr leaves_moved
+    continue
+  }
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_split_$split_count]
+    set group_net [odb::dbNet_create $block clknet_split_$split_count]
+    incr split_count
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation {*}[centre $group]
+    $buffer setPlacementStatus PLACED
+  }
+  incr leaves_split
+}
+detailed_placement
+estimate_parasitics -placement
+set leaves_upsized 0
+foreach {net slew} [leaf_slews] {
+  if {$slew <= $::env(CLOCK_SLEW_PS)} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set index [lsearch -exact $::env(CTS_BUFFERS) [[$driver getMaster] getName]]
+  if {$index >= 0 && $index < [llength $::env(CTS_BUFFERS)] - 1} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) [expr {$index + 1}]]]
+    incr leaves_upsized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set worst_leaf 0.0
+foreach {net slew} [leaf_slews] {
+  set worst_leaf [expr {max($worst_leaf, $slew)}]
+  if {$slew > $::env(CLOCK_SLEW_PS)} {
+    set driver NULL
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    set box [$net getTermBBox]
+    puts [format "cts: leaf %s over the limit at %.1f ps: %s (%s), %d sinks over %.1f x %.1f um" [$net getName] $slew \
+      [$driver getName] [[$driver getMaster] getName] $sinks [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  }
+}
+puts [format "cts: %d leaves over %s ps at the slow corner, %d split with %d leaf buffers, %d drivers moved to their sinks, %d upsized, worst now %.1f ps" \
+  $slow_leaves $::env(CLOCK_SLEW_PS) $leaves_split $split_count $leaves_moved $leaves_upsized $worst_leaf]
 
 # Balance the trees below the trunk
 # Each tree was built alone, so the registers behind one gate or root can be clocked 150 ps before
@@ -243,7 +438,7 @@ foreach round {1 2} {
     if {$stages < 1} {
       continue
     }
-    if {$stages > 12} {
+    if {$stages > 16} {
       error "[$root getName] is [format %.0f [expr {$target - $mean}]] ps early, more than buffers should pad"
     }
     # An activity gate is padded at its clock input, so that the gate opens with its registers and
@@ -385,8 +580,10 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree cts_pretiming
 
-# the gates and enable registers moved to the trunk, and the nets that reach them now run far
-repair_design
+# The gates and enable registers moved to the trunk, and the nets that reach them now run far.
+# Extraction after routing gave long nets up to 30% more slew than the estimate, so repair keeps
+# that margin below the limits.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
@@ -400,6 +597,7 @@ save_stage cts
 
 estimate_parasitics -placement
 report_clock_tree cts
+report_typical_clock_slew cts
 report_periods cts
 set ::period_ps 1136
 read_sdc $::env(FUNC_SDC)

@@ -52,8 +52,34 @@ proc report_clock_tree {stage} {
     puts $handle "SRAM clock pins, slow corner:"
     puts $handle [join $srams "\n"]
   }
+  set slews {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] worst worst_pin
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > $::env(CLOCK_SLEW_PS)} {
+      incr over
+    }
+  }
+  set line [format "%s clock-pin slew at the slow corner: worst %.1f ps at %s, %d of %d pins over %s ps" \
+    $stage $worst $worst_pin $over [llength $slews] $::env(CLOCK_SLEW_PS)]
+  puts $handle $line
+  puts "clock: $line"
   close $handle
   report_clock_skew -setup -digits 1 >> $file
   report_clock_skew -hold -digits 1 >> $file
   report_clock_latency -digits 1 >> $file
+}
+
+# Clock-pin slew at the typical corner, from a session of its own with only the typical libraries,
+# on the database that the stage saved.
+proc report_typical_clock_slew {stage} {
+  set output [exec env STAGE=$stage openroad -no_init -no_splash -exit -threads 1 flow/clock_slew.tcl 2>@1]
+  set lines [lsearch -all -inline -regexp [split $output "\n"] {^clock: }]
+  if {![llength $lines]} {
+    error "clock: the typical-corner slew report of $stage gave no result:\n[string range $output end-2000 end]"
+  }
+  puts [join $lines "\n"]
 }

@@ -24,7 +24,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners grt_before_repair
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -40,6 +40,8 @@ if {$step eq "global"} {
   save_stage grt
 
   estimate_parasitics -global_routing
+  report_clock_tree grt
+  report_typical_clock_slew grt
   report_periods grt
   set ::period_ps 1136
   read_sdc $::env(FUNC_SDC)

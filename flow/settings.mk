@@ -27,6 +27,8 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS := $(call cell_lefs,$(REPAIR_VT))
 SLOW_LIBS := $(call corner_libs,SS,$(REPAIR_VT)) $(MACRO_LIBS)
 FAST_LIBS := $(call corner_libs,FF,$(REPAIR_VT)) $(MACRO_LIBS)
+# for the clock-pin slew report only
+TYPICAL_LIBS := $(call corner_libs,TT,$(REPAIR_VT)) $(MACRO_LIBS)
 
 # Fractional drives block pin access. The scan and clock gate cells are placed by the flow and the
 # RTL only, and DFFHQx4 has no scan twin.
@@ -75,6 +77,19 @@ CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
 UNIT_GATE_OFFSET := 3
 HOLD_MARGIN_PS := 15
 HOLD_BUFFER_PERCENT := 40
+# Leaf clusters of at most 16 sinks within 30 um, so that each leaf buffer stands among its sinks.
+CTS_CLUSTER_SIZE := 16
+CTS_CLUSTER_DIAMETER := 30
+# Sign-off limits clock-pin slew at the typical corner to 60 ps. A buffer's output transition at
+# the typical corner is 0.67 to 0.74 of the slow corner's in the Liberty tables, but a leaf whose slew
+# comes from its wire keeps up to 0.95 of it, so 55 ps at the slow corner leaves about 52 ps at the
+# typical corner.
+CLOCK_SLEW_PS := 55
+CLOCK_SLEW_TT_PS := 60
+# Repair keeps 30% below the slew limit and 10% below the capacitance limit, the most by which
+# extraction after routing exceeded the estimate on a long net.
+REPAIR_SLEW_MARGIN := 30
+REPAIR_CAP_MARGIN := 10
 
 # routing: signals on M2 to M7, each layer's global-route capacity reduced by its adjustment
 ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
