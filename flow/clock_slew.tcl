@@ -16,7 +16,8 @@ if {[info exists ::env(SLEW_SPEF)] && $::env(SLEW_SPEF) ne ""} {
 } else {
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+  estimate_parasitics [expr {$::env(SLEW_STAGE) eq "cts" ? "-placement" : "-global_routing"}]
 }
 
 set stage $::env(SLEW_STAGE)
