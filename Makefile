@@ -257,3 +257,7 @@ handoff: $(STAMPS)/gds-$(GDS_HASH)
 include scripts/pins.mk
 include eco/checks.mk
 include eco/eco915.mk
+
+# every own check of a routed database against its bad inputs
+.PHONY: test-routed-checks
+test-routed-checks: test-checks test-check-pins test-check-eco test-check-bumps

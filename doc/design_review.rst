@@ -185,3 +185,71 @@ are listed too, with the test that now shows them.
 Cases that held in the review: 54% utilization gives a 218 x 182 um core that holds the bank columns,
 channels and top strip; the 645 east-edge pins fit about 182 um; the SRAM read stage is about 420 ps and
 the cross-column return about 400 ps at SS; SRAM input hold is met with the planned delay cells.
+
+A second review of the clock tree worked through the change that clocks the four bank column gates from
+the trunk buffers in the bank channels, holds the trunk's end and the unit gates in place for the tree
+builder, splits slow leaves and pads the groups afterwards. Its figures come from the clock tree stage at
+commit a084dbd, with clock arrival taken as sign-off takes it (midway between early and late, 5% OCV) and
+placement parasitics, and from the global route stage of the same run where a row says so. The run
+before the change is cts-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The leaf split hangs each group of sinks on a new buffer below the old leaf driver, so those
+       registers gain a stage that the balancing of group means does not see. All 38 registers on split
+       leaves are port registers, mostly the store queue's head bank, row and second entry registers.
+       ``u_lm.store_head_bank[1]_reg`` is clocked 45.4 ps after the mean at SS (501.0 against 455.6 ps)
+       and 33.0 ps after it at FF. At global route it is 51.1 ps late at SS, where sign-off allows 54.6 ps
+       at 1.092 ns. In cts-3 the same registers were within 1.4 ps of the mean. The own clock tree report
+       gives -30.6 to +52.1 ps against the plan's 30 ps. The 915 MHz ECO may resize that leaf buffer but
+       cannot take the stage out.
+     - medium
+     - The split buffers are to take the input of the leaf driver that they replace, so that every
+       register keeps its depth in the tree, and balancing runs after the split.
+     - own clock tree report, sign-off port skew at both clocks
+   * - R19
+     - Balancing does not bring the groups within about 25 ps of each other, as the plan says. After the
+       second round the group means lay from 451.6 to 504.3 ps (the stage's late SS arrival, from its
+       log). Columns 2 and 3 were about 9.7 pads short of the 483.9 ps target. The first round rounds
+       that up to 10, although its comment says it rounds down, and it sizes them at 25 ps, while a
+       chain of lightly loaded pads gives 26.4 to 26.9 ps each. In the saved database the two columns
+       stand 20.4 and 23.8 ps past the target, and the second round can only add pads. The
+       ``u_drf.u_read0`` gate was left 32.3 ps short with one pad, so its 122 ``dp_desc0_data`` output
+       registers are clocked 34.6 to 37.6 ps before the mean at SS. At SS 185 port registers lie more than
+       30 ps from the mean, against 16 in cts-3.
+     - medium
+     - Pads are to be counted from the measured delay of a pad in a chain, a round may remove a pad from
+       a group past the target, a last round runs after the SRAM clock buffers, and the stage stops when
+       the group means lie more than 25 ps apart.
+     - balancing lines of the clock tree stage's log, own clock tree report
+   * - R20
+     - Hold into the bank column registers now fails first at SS. After hold repair (7,144 buffers) and
+       legalization, ``int_rdata[64]_reg`` to ``u_lm.column[2].u_column.internal_tag[2]_reg/SI`` misses
+       by 4.3 ps at SS and passes by 2.1 ps at FF (cts-3: +19.3 and +9.7 ps at the worst endpoints). A
+       column gate's clock leaves the trunk at the channel buffer and runs through ten pads, whose delay
+       at FF is 0.58 of that at SS, while the east groups' clock runs over long wires from the trunk's end
+       (0.68 from the activity root to a gate). The balance made at SS leaves column 3's registers 36.1 ps
+       after the return registers at SS but only 1.7 ps after them at FF. The common path with the east
+       ends at the channel buffer, which removes 12.8 ps of pessimism against 18.1 ps within the activity
+       root.
+     - low
+     - None needed in the tree. The global route stage's hold repair at both corners closes it (+25.5 ps
+       at SS, +14.1 ps at FF), and every later repair keeps hold at SS.
+     - hold at both corners in the global route stage, sign-off hold at SS
+
+Cases that held in this review, on the same database: the column gates' enables still meet their gating
+checks at 1.092 ns (setup 245.3 to 400.9 ps at SS, hold 134.7 to 190.1 ps at FF), because the ten pads
+put the gates' clock pins at 318 to 354 ps at SS, no earlier than the 322 to 389 ps of cts-3; setup between
+the column registers and the rest of the block keeps at least 251.5 ps at SS; the SRAM inputs keep 14.6 ps
+of hold at FF and 52.2 ps at SS beyond the derated 55 ps and the 8 ps uncertainty, and 54.7 ps of setup; the
+ungated pads, now 123 with the column chains, draw 0.307 mW at TT and 1.136 ns against 0.336 mW for the 135
+of cts-3 (estimate), so idle power does not rise; and all 46 clock gates take their test enable from
+``scan_en``.

@@ -9,30 +9,39 @@ clocking, is in *Sandgrouse-IFU plan*.
 Views
 =====
 
+Both databases are handed off: the 880 MHz database that the flow builds, and the 915 MHz database that
+the timing ECO makes from it. ``make handoff`` writes the first one's views into ``build/ifu/handoff/`` and
+``make handoff-eco915`` the second one's into ``build/ifu_eco915/handoff/``, with the same file names.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
      - Where it comes from
+   * - ``sandgrouse_ifu.gds``
+     - The final database's DEF streamed with the kit's cell GDS. The SRAM abstracts have no GDS in the
+       kit and stay empty cells.
+   * - ``sandgrouse_ifu.lef``
+     - The abstract of the final database, with the pins and every occupied routing layer blocked.
+   * - ``sandgrouse_ifu.v``
+     - The final netlist, scan flops, clock tree, repair buffers and fill included.
+   * - ``ifu_slow.spef``, ``ifu_fast.spef``
+     - Extracted from the final wires with the kit's one set of rules, so both are alike. Sign-off
+       extracts its own for each corner.
+   * - ``sandgrouse_ifu_slow.lib``, ``sandgrouse_ifu_fast.lib``
+     - Timing models at the database's period (1.136 ns and 1.092 ns) with the built tree, each written in
+       a session with only that corner loaded and with no driving cell on the ports, so that the clock
+       port's driver does not count into every arc. The integrator's own drivers and loads apply.
+   * - ``sandgrouse_ifu_func.sdc``, ``sandgrouse_ifu_shift.sdc``
+     - The functional and scan shift constraints as the timer read them for the views, driving cells
+       included. The committed sources are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
    * - Pin order
-     - ``flow/pins/ifu.pins``, committed. One line for each port, giving its edge, layer and place in order.
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, committed.
-   * - Netlist, GDS
-     - ``make handoff`` writes ``sandgrouse_ifu.v`` and ``sandgrouse_ifu.gds`` into ``build/ifu/handoff/``,
-       from the final database.
-   * - SPEF
-     - ``ifu_slow.spef`` and ``ifu_fast.spef`` in the same folder, extracted from the final wires with the
-       kit's one set of rules. Sign-off extracts its own for each corner.
-   * - LEF and Liberty
-     - ``sandgrouse_ifu.lef``, the abstract, and ``sandgrouse_ifu_slow.lib`` and ``sandgrouse_ifu_fast.lib``,
-       timing models at 1.136 ns with the built tree, each written in a session with only that corner
-       loaded and with ideal input transitions, so that no driving cell counts into the arcs.
-   * - SDC for the views
-     - ``sandgrouse_ifu.sdc``, the functional constraints as the timer read them for the views.
+     - ``flow/pins/ifu.pins``, committed, and the tables under `Pin order`_.
 
-Netlists, databases, GDS and SPEF are never committed. They are rebuilt from the repository by ``make``.
+The views leave out the SRAMs' insides (their timing is the kit's typical-only Liberty with sign-off's
+10% derate), any power figure, and the scan chains' order. Netlists, databases, GDS and SPEF are never
+committed. They are rebuilt from the repository by ``make`` and ``make eco915``.
 
 Pins
 ====
@@ -52,27 +61,32 @@ An input must arrive within the stated share, and an output is valid after the s
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 14 14 21 21
 
    * - Ports
      - Input
      - Output
-     - At 915 MHz
+     - At 880 MHz (1.136 ns)
+     - At 915 MHz (1.092 ns)
    * - ``dp_`` and ``dec_``
      - 40%
      - 40%
+     - 454 ps
      - 437 ps
    * - ``dec_redirect_``
      - 55%
      -
+     - 625 ps
      - 601 ps
    * - ``fab_``
      - 50%
      - 50%
+     - 568 ps
      - 546 ps
    * - ``rst_n`` and scan
      - 50%
      - 50%
+     - 568 ps
      - 546 ps
 
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded with 4 fF. In scan shift every

@@ -684,3 +684,14 @@ The same holds when threads wait with descriptors blocked in their slots by a ha
 since a blocked descriptor is not checked.
 Credits returned by the router during idle are counted, and a read packet that arrives ends the idle
 period.
+
+Supply
+======
+
+The block has one supply, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its supply pins are its M9 straps, each
+2 um wide, running north to south every 6 um for each net. The tile feeds the block through bumps over it:
+VDD and VSS bumps each on a 50 um pitch in both directions, the VSS array shifted by half a pitch in both
+directions from the VDD array, each bump landing on the M9 strap of its net below it. We count the VDD
+bumps from 25 um and the VSS bumps from 50 um in each direction from the die's south-west corner, which puts
+16 VDD and 12 VSS bumps over the block. Static drop inside the block, from those bumps to any cell or SRAM
+pin, must stay within 2% of the supply on each net at full load.

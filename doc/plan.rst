@@ -303,7 +303,12 @@ so they stood 280 to 365 ps down it and the mean insertion at the registers was 
 The tree is now our own above the gates. The trunk runs from the clock pin across the banks on the upper
 layers, with one buffer in each bank channel at mid-height and one at its end east of column 3. The trunk
 end drives the three unit gates and two roots: one for the activity gates and one for the ungated
-registers, the gates' enable registers among them. The unit gates' clock pins then sit about 130 ps from the pin at SS.
+registers, the gates' enable registers among them. The four bank column gates are the exception. They take
+their clock from the trunk buffer in the nearest bank channel (columns 0 and 1 from channel A, 2 and 3
+from channel B), since from the activity root their clock ran back west across the banks and their groups
+were the latest of all. The trunk's end, the unit gates and their enable registers are held in place while
+the tree builder runs, because it otherwise moves every gate and root it starts from to the middle of its
+sinks (40 to 75 um, 66 ps of wire at SS). The unit gates' clock pins then sit about 130 ps from the pin at SS.
 The tree builder runs only below the trunk, once for each root and gated clock, and so it does not balance
 one tree against another. We balance them afterwards. Every group of registers behind one gate or root
 whose mean arrival is early against the latest group gets buffers of about 25 ps each, at the clock input of
@@ -349,6 +354,15 @@ For IR drop sign-off adds 1.5 mW to each bank and 2.5 mW to each way on top of t
 74 mW of macros at full load with the standard cells on top. At 0.7 V that is over 100 mA through the VDD
 straps, and 2% of the supply is 14 mV.
 
+The tile feeds the block through bumps over it, VDD and VSS each on a 50 um pitch and staggered by half a
+pitch, landing on the M9 straps (*Sandgrouse-IFU interface*, Supply). Sign-off takes those points as the
+only sources. On route-2, whose M8 and M9 straps were 1.6 um wide every 10.8 um, the drop was 2.02% on VDD
+and 3.83% on VSS, worst at bank 0 in the south-west corner, 37 um west and 27 um south of the nearest VSS
+bump. Most of it is lateral, along M8 and M9 to the bump. The same database with those straps drawn
+4 um wide dropped 0.86% and 1.37%, so the straps were widened. The layers allow 2 um, and at that width
+the spacing rule asks for 1 um, so each net now has a 2 um strap every 6 um on M8 and M9, 2.25 times the
+metal of before.
+
 Idle power
 ==========
 
@@ -367,3 +381,10 @@ The RTL is frozen at commit a428fc4, which adds the shared prefetch slots, the b
 gates from registered state that the second plan review asked for (R14 to R16 in *Sandgrouse-IFU design
 review*). The outline above was fixed from its synthesis. From here on an RTL change needs a reason from a
 report, a review or a failing test, and the 915 MHz ECO changes no RTL.
+
+One change has been made since, at commit f1f17f2, for a failing test. A thread faulted by a bad descriptor
+whose list registers were written while it was in fault never read that list after a start or a halt
+cleared the fault, because ``dpf_busy`` sits behind the ``dpf`` gate and could not see the fault clear. The
+hazard run now covers the case (descriptor 73 did not issue at cycle 2522 on a428fc4), and ``dpf_busy``
+holds the gate open while a faulted thread has a list to read. Idle is unchanged, since no thread is in
+fault then.

@@ -472,3 +472,61 @@ and the record check failed only because its own pending row had nothing left un
     SIGNOFF FAIL ifu (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
 
 The row is removed, so slack, electrical and clocks, all in ``signoff/pending``, are what stays open.
+
+eco-1
+=====
+
+The first run of the repair stage on the routed database (``flow/eco.sh``, commit 6095d19 before its
+second pass was added), on route-2. It read the flow's own extraction, which matched sign-off's: the
+typical-corner clock-pin slew report gave 79.6 ps at ``u_lm.bank[0].u_bank.wdata[7]_reg/CLK`` with 49
+pins over 52 ps, as signoff-3 did. Seven clock leaves, all but one behind the store port's gates, had their
+buffer beside the parent up to 90 um from their sinks, so the slew came from the wire and was nearly the
+same at every corner (84.5, 79.6 and 78.4 ps at SS, TT and FF). The stage moved each of those buffers to
+the middle of its sinks, fixed 17 slew misses with 19 buffers and 2 resizes at 15% margin, and added 53
+hold buffers at 5 ps margin. Rerouting the 152 changed nets stopped once with DRT-1231 at
+``u_drf.entries[1969]_reg/D``, a pin on an untouched net, and went through once its neighbourhood (92 nets)
+was rerouted too. The stage took 45 minutes, 10 of them in the failed first routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow extraction)
+     - route-2
+     - eco-1
+   * - Clock-pin slew at TT, worst
+     - 79.6 ps, 49 pins over 52 ps
+     - 51.4 ps, none over 52 ps
+   * - Setup at 1.136 ns, SS
+     - +63.2 ps
+     - +67.0 ps
+   * - Setup at 1.092 ns, SS
+     - +28.3 ps
+     - +29.7 ps
+   * - Hold at SS
+     - +4.7 ps
+     - +4.4 ps
+   * - Hold at FF
+     - -6.9 ps
+     - -9.8 ps
+
+Hold got worse. The worst paths end at ``u_lm.u_st.second_payload`` registers, whose leaf had moved: their
+clock now arrives 356.6 ps after the edge at FF against 274 ps at the launching flop, and hold repair had
+run on the old clock, since the moved leaves' parasitics were still the old extraction. The stage now
+repairs hold in a second pass on the routed and extracted result of the first whenever a leaf moves. eco-1
+was not taken further, because the fault-restart fix and the wider straps below called for a new run.
+
+ir-1
+====
+
+Sign-off's IR drop on route-2 with the tile's bumps as the only sources (``scripts/bump_sources.py``,
+commit 11197ba): VDD bumps on a 50 um pitch from (25, 25) um, VSS bumps from (50, 50) um, each landing on
+the nearest M9 strap of its net, 16 VDD and 12 VSS points::
+
+    fail drop/VDD: 2.0177 % (at most 2), 14.1 mV at u_lm.bank[1].u_bank.u_ram (10.52, 65.616)
+    fail drop/VSS: 3.8329 % (at most 2), 26.8 mV at u_lm.bank[0].u_bank.u_ram (10.52, 22.944)
+
+The worst points are the banks in the south-west corner, 37 um west and 27 um south of the nearest VSS
+bump, and the M9 straps were 1.6 um wide every 10.8 um. With the M8 and M9 straps of the same database
+drawn 4 um wide by a scratch script (their vias unchanged), the drop fell to 0.86% on VDD and 1.37% on
+VSS, so it is mostly lateral along those straps. The layers allow 2 um at most, so the grid now has 2 um
+straps every 6 um on M8 and M9 (2.25 times the metal), from the floorplan of the next run on.
