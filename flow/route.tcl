@@ -13,6 +13,27 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 set block [ord::get_db_block]
 
 if {$step eq "global"} {
+  # Hold at the fast corner
+  # Against the extraction of route-2, the platform's layer capacitances ran high on this block: a
+  # least-squares fit gave 0.82 of them on clock nets and 0.93 on signal nets, and the wire delay of
+  # short data nets into scan inputs came out at 0.55 of the estimate. Both are optimistic for hold,
+  # since the launching register is clocked late and its data arrives late, and sign-off found 7 ps
+  # where this stage had shown 11 ps. The fast corner, where hold is judged, therefore takes
+  # FAST_WIRE_CAP_SCALE of each layer's capacitance, and hold is repaired with the early delay of data
+  # nets at HOLD_NET_DERATE. Setup at the slow corner keeps the platform's figures.
+  set scaled {}
+  set platform_rc [open $::env(SET_RC_TCL)]
+  foreach line [split [read $platform_rc] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance \S+ -capacitance (\S+)} $line - layer capacitance]} {
+      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $::env(FAST_WIRE_CAP_SCALE)}] -corner fast
+      lappend scaled $layer
+    }
+  }
+  close $platform_rc
+  if {[llength $scaled] != 6} {
+    error "expected the capacitance of M2 to M7 in $::env(SET_RC_TCL), found $scaled"
+  }
+
   # capacity kept back on each layer, from the congestion map
   foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -26,8 +47,10 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  set_timing_derate -early -data -net_delay $::env(HOLD_NET_DERATE)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  read_constraints
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
 

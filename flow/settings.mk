@@ -91,6 +91,13 @@ CLOCK_SLEW_TT_PS := 60
 REPAIR_SLEW_MARGIN := 30
 REPAIR_CAP_MARGIN := 10
 
+# Hold before routing: the fast corner's wire capacitance and the data nets' early delay fitted to
+# route-2's extraction (see flow/route.tcl), and 20 ps kept against the 18 ps by which the clock
+# estimate of one gated branch against another moved from global route to extraction.
+FAST_WIRE_CAP_SCALE := 0.85
+HOLD_NET_DERATE := 0.7
+ROUTE_HOLD_MARGIN_PS := 20
+
 # routing: signals on M2 to M7, each layer's global-route capacity reduced by its adjustment
 ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 CONGESTION_ITERATIONS := 50
