@@ -430,6 +430,11 @@ set pad_delay 25.0
 set pad_count 0
 set means [group_means]
 set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {root mean} $means {
+  if {$mean == $target} {
+    puts [format "cts: the latest group before padding is %s at %.1f ps" [$root getName] $mean]
+  }
+}
 foreach round {1 2} {
   set padded {}
   dict for {root mean} $means {
@@ -501,6 +506,59 @@ foreach round {1 2} {
     [tcl::mathfunc::max {*}$values]]
   set means $after
 }
+
+# Early leaves
+# Within a group, the leaves that the tree builder hung higher up its tree, and the groups split
+# off a branch above, reach their registers up to 50 ps before the group's mean. A leaf that is
+# early by more than three quarters of a pad buffer gets pad buffers at its driver's input, which
+# brings the early registers, many of them on port paths, back to the others.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set group_arrivals [dict create]
+set leaf_arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set root [tree_group $iterm]
+  if {$root eq ""} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  dict lappend group_arrivals $root $arrival
+  set driver [leaf_driver [$iterm getNet]]
+  if {$driver ne ""} {
+    dict lappend leaf_arrivals $driver [list $root $arrival]
+  }
+}
+set leaf_pads 0
+set leaves_padded 0
+dict for {driver entries} $leaf_arrivals {
+  set root [lindex $entries 0 0]
+  set early [expr {[mean [dict get $group_arrivals $root]] - [mean [lmap entry $entries {lindex $entry 1}]]}]
+  set stages [expr {int($early / $pad_delay + 0.25)}]
+  if {$stages < 1} {
+    continue
+  }
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [$input getAvgXY] - x y
+  $input disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $pad_master clk_pad_leaf_$leaf_pads]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_pad_leaf_${leaf_pads}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_pads
+  }
+  $input connect $net
+  incr leaves_padded
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d early leaves padded with %d buffers of %.1f ps" $leaves_padded $leaf_pads $pad_delay]
 
 # The leaf nets below one clock net: nets of the tree that drive register clock pins.
 proc tree_leaves {net} {

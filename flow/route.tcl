@@ -17,8 +17,8 @@ if {$step eq "global"} {
   # Against the extraction of route-2, the platform's layer capacitances ran high on this block: a
   # least-squares fit gave 0.82 of them on clock nets and 0.93 on signal nets, and the wire delay of
   # short data nets into scan inputs came out at 0.55 of the estimate. Both are optimistic for hold,
-  # since the launching register is clocked late and its data arrives late, and sign-off found 7 ps
-  # where this stage had shown 11 ps. The fast corner, where hold is judged, therefore takes
+  # since the launching register is clocked late and its data arrives late, and sign-off found -7.3 ps
+  # of hold where this stage had shown +11.4 ps. The fast corner, where hold is judged, therefore takes
   # FAST_WIRE_CAP_SCALE of each layer's capacitance, and hold is repaired with the early delay of data
   # nets at HOLD_NET_DERATE. Setup at the slow corner keeps the platform's figures.
   set scaled {}
@@ -47,6 +47,17 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  set_timing_derate -early -data -net_delay $::env(HOLD_NET_DERATE)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  read_constraints
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+
+  # Legalizing the hold buffers moved cells by up to 23 um, and the rerouted nets took up to 13 ps of
+  # hold at the fast corner back from the margin. A second round repairs on the final routes.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   set_timing_derate -early -data -net_delay $::env(HOLD_NET_DERATE)
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
