@@ -73,7 +73,7 @@ proc report_clock_tree {stage} {
   report_clock_latency -digits 1 >> $file
 }
 
-# Clock-pin slew at the typical corner, from a session of its own with only the typical libraries,
+# Clock-pin slew at the typical corner, from an OpenROAD process of its own with only the typical libraries,
 # on the database that the stage saved.
 proc report_typical_clock_slew {stage} {
   set output [exec env STAGE=$stage openroad -no_init -no_splash -exit -threads 1 flow/clock_slew.tcl 2>@1]
