@@ -18,21 +18,9 @@ set ::period_ps $::env(REPAIR_PERIOD_PS)
 read_constraints
 set block [ord::get_db_block]
 
-# the clock network and every register, macro and gate stay untouched
-set frozen 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
-    set_dont_touch [sta::db_inst_to_sta $inst]
-    incr frozen
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    set_dont_touch [sta::db_net_to_sta $net]
-  }
-}
-puts "eco915: $frozen flops, SRAMs and clock gates kept"
+# Registers, macros and clock gates keep their masters, since every other scan flop and clock gate
+# is barred from repair and the SRAMs have no other size, and their places, since every start cell
+# is locked. They are not marked dont_touch, which would stop hold buffers in front of a register.
 
 remove_fillers
 proc net_pins {net} {

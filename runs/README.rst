@@ -530,3 +530,87 @@ bump, and the M9 straps were 1.6 um wide every 10.8 um. With the M8 and M9 strap
 drawn 4 um wide by a scratch script (their vias unchanged), the drop fell to 0.86% on VDD and 1.37% on
 VSS, so it is mostly lateral along those straps. The layers allow 2 um at most, so the grid now has 2 um
 straps every 6 um on M8 and M9 (2.25 times the metal), from the floorplan of the next run on.
+
+cts-4 to grt-6: the clock tree, slew and hold at their causes
+=============================================================
+
+These runs took route-2's placement (frozen RTL, commit 5a59ce2) through the clock tree and global route
+only, each with one set of changes, to find and fix the causes of route-2's misses. The flow of cts-4
+is commit 1f00522, of grt-5 commit 044d00c and of cts-6 and grt-6 commit c3a497d, all on the branch that
+a084dbd merged up to cts-4's changes. Figures are the flow's own (SS with 5% OCV and the placement or
+global-route estimate) and the own clock tree report (SS, no derate).
+
+Hold. Read side by side, ``scan_in[1]`` to ``u_lm.load1_head_bank[1]_reg/SI`` at FF had +24.4 ps at global
+route and -7.3 ps at sign-off. The input's reference, the mean clock arrival, fell from 320.1 to 308.6 ps,
+and the data net from the input buffer to the scan input was estimated at 18.6 fF against 11.3 fF extracted
+(22.1 ps of data delay less in all). On ``int_rdata[80]_reg`` to a column register's scan input the launch
+clock arrived 17.7 ps earlier after extraction, because an upper gated clock net was estimated at 35.9 fF of
+wire against 22.3 fF. Over the block the platform's layer capacitance ran 1.30 times the extraction on
+clock nets and 1.09 times on signals, and the register clock arrivals at FF fell 2 to 20 ps (mean 12) from
+global route to extraction. The uneven part of that is what moves hold, by -11.9 ps at the fifth
+percentile of endpoints and up to -31.7 ps on port to scan-input paths. grt-5 judges hold with 0.85 of each
+layer's capacitance at the fast corner, the data nets' early delay at 0.7 and a 20 ps margin, which on
+route-2's numbers predicts 2 sign-off misses at -2.1 ps instead of 12 at -7.3 ps, for ten times the hold
+buffers. Not confirmed by a detailed route.
+
+Slew. The worst pin of route-2, ``u_lm.u_st.u_second_gate.u_icg/ENA``, was slow because the tree builder
+had moved the store gate 60 um from the small gate that drives its enable. The configuration registers'
+data pins sat at the end of a 142 um net, where extraction gave 42% more slew than the estimate. With the
+gates held and a 30% slew margin in repair, pins over 70% of the limit went from 693 to 22.
+
+Clock-pin slew at TT. A buffer's TT output transition is 0.67 to 0.74 of its SS value in the Liberty
+tables, but on leaves whose slew comes from the wire TT keeps up to 0.95 of SS (route-2), so the tree
+stage holds leaves to 55 ps at SS. The tree builder here has no slew limit of its own, so ``flow/cts.tcl``
+splits leaves over the limit among their sinks, and a session with only the TT libraries reports the TT
+figure at the tree stage and at global route.
+
+Insertion. Before cts-4 the latest groups were the bank column trees, fed from the activity root at the
+trunk's end and run back west across the banks, and every other group was padded up to them. cts-4 clocks
+the column gates from the trunk buffers in the bank channels and holds the trunk's end and the unit gates
+in place for the tree builder, which had moved them 40 to 75 um (66 ps of wire). The latest group is then
+the return gate (483 ps, named in cts-6's log). The trunk alone reaches its end at 141 ps at SS, the
+activity root's tree takes about 160 ps more to the gates, and the gated trees 140 to 150 ps, so the plan's
+300 ps is out of reach with this trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grt-3 (route-2)
+     - cts-4 / grt-4
+     - grt-5
+     - cts-6 / grt-6
+   * - Mean insertion at SS, own report
+     - 510.7 ps
+     - 463.7 / 462.4 ps
+     - 462.4 ps
+     - 463.9 / 462.6 ps
+   * - Port registers from their mean
+     - -44.1 to +40.8 ps
+     - -38.5 to +33.4 ps
+     - -38.5 to +33.4 ps
+     - -30.2 to +32.3 ps
+   * - Clock-pin slew at TT, worst, grt
+     - 86.8 ps, 41 pins over 60
+     - 52.1 ps
+     - 52.1 ps
+     - 55.7 ps
+   * - Setup at 1.136 / 1.092 ns, grt
+     - +54.1 / +20.6 ps
+     - +63.5 / +19.6 ps
+     - +60.1 / +16.1 ps
+     - +64.7 / +20.7 ps
+   * - Hold at FF, grt
+     - +11.4 ps
+     - +2.0 ps
+     - +13.4 ps (fitted estimate)
+     - +20.0 ps (fitted estimate)
+   * - Hold buffers at grt
+     - 660
+     - 456
+     - 4,471
+     - 4,393
+
+No run had overflow or a slew or capacitance miss at global route. cts-6 also pads early leaves within each
+group. What went unchecked: none of these was routed in detail, so whether grt-5's hold estimate closes
+sign-off's misses is a prediction only.
