@@ -296,9 +296,21 @@ The activity gates of the port queues and of the ingress words take their enable
 pin, the same signal that already chose when those registers load. This is timed as a clock gating check
 within the port's input budget, as the other activity gates are.
 
-Clock insertion is planned at 300 ps at SS, with the gates at about 100 ps from the root. The first
+Clock insertion was first planned at 300 ps at SS, with the gates at about 100 ps from the root. The first
 built tree (run grt-1) missed this: the tree builder took the clock gates as sinks of one ungated tree,
-so they stood 280 to 365 ps down it and the mean insertion at the registers was 459 ps.
+so they stood 280 to 365 ps down it and the mean insertion at the registers was 459 ps. Three trees of our
+own missed it too: the trunk with every activity gate behind one root (route-2, 503 ps), the column gates
+on the channel buffers with the trunk's end held (route-3, 442 ps, own report at SS without derates), and
+early leaves padded within their groups (cts-6, 464 ps at the tree stage). The trunk alone takes 141 ps to
+its end at SS, the activity root's tree about 160 ps more to the gates, and a gated tree 140 to 150 ps, so
+300 ps needs a different trunk. The plan now takes 450 ps at SS.
+
+The price is on-chip variation. A path between two groups shares the clock only up to the trunk's end, so
+the late derate of 5% acts on the launch clock beyond it and the early one on the capture clock. At 450 ps
+that is about 300 ps on each side and costs 0.05 x 300 x 2 = 30 ps of setup at SS, against 20 ps for the
+first plan (gates at 100 ps, 200 ps beyond them). At 1.092 ns the extra 10 ps is 0.9% of the period, and
+route-3 keeps +14 ps of setup there after it. Hold at FF pays the same way on shorter latencies (about
+190 ps beyond the trunk's end, 19 ps against 12), which the hold repair covers.
 
 The tree is now our own above the gates. The trunk runs from the clock pin across the banks on the upper
 layers, with one buffer in each bank channel at mid-height and one at its end east of column 3. The trunk
@@ -313,9 +325,9 @@ The tree builder runs only below the trunk, once for each root and gated clock, 
 one tree against another. We balance them afterwards. Every group of registers behind one gate or root
 whose mean arrival is early against the latest group gets buffers of about 25 ps each, at the clock input of
 an activity gate (so the gate opens with its registers) or at the output of a unit gate or root. The
-groups then end within about 25 ps of each other. The price is insertion. The latest groups sit behind an
-activity gate fed over the whole die, so every register lands near 500 ps at SS, and the plan's 300 ps is
-missed. Clock gates in the tree are LVT at drive 4, which saves about 30 ps against the wrapper's RVT gate
+groups are meant to end within about 25 ps of each other, though the second review found 52.7 ps left
+between them in route-3's tree (R19), and a split leaf adds a stage that the balance does not see (R18).
+Clock gates in the tree are LVT at drive 4, which saves about 30 ps against the wrapper's RVT gate
 at drive 2. The skew target at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
 so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus
 the 8 ps uncertainty, paid for with delay cells in the bank channels.

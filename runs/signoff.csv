@@ -15,15 +15,15 @@ ifu,bench_store_rate,1
 ifu,bench_window_cycles,2400
 ifu,bench_workload_end_ns,6500.76
 ifu,bench_workload_start_ns,3774.36
-ifu,cell_area_um2,7742.94
+ifu,cell_area_um2,7643.87
 ifu,core_area_um2,38812
 ifu,die_area_um2,40539.9
 ifu,excepted_endpoints,0
 ifu,exceptions,2
-ifu,hold_slack_ns,-0.007305
+ifu,hold_slack_ns,0.005459
 ifu,period_ns,1.136
-ifu,power_mw,72.1555
-ifu,setup_slack_ns,0.068383
-ifu,synth_cells,42902
+ifu,power_mw,70.2582
+ifu,setup_slack_ns,0.040483
+ifu,synth_cells,41954
 ifu,timed_endpoints,38308
-ifu,wire_length_um,497203
+ifu,wire_length_um,500990

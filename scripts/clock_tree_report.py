@@ -11,7 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-INSERTION_PS = 300.0
+# the plan's insertion, taken from route-3 once three trees had missed its first 300 ps
+INSERTION_PS = 450.0
 PORT_SKEW_PS = 30.0
 GATE_PS = 100.0
 SINK = re.compile(r"^SINK (register|sram) ([01]) (\S+) (\d+) (\d+) (\S+) (\S+)$")
