@@ -6,12 +6,17 @@ openroad=(openroad -no_init -no_splash -exit -threads "$NUM_CORES")
 logs=$BUILD_DIR/logs
 mkdir -p "$logs" "$BUILD_DIR/reports"
 export ECO_RETRY_PINS=$BUILD_DIR/reports/eco_retry_pins.txt
-rm -f "$ECO_RETRY_PINS"
+rm -f "$ECO_RETRY_PINS" "$logs/eco915_extract.log"
 
 "${openroad[@]}" eco/eco915.tcl > "$logs/eco915_repair.log" 2>&1 || { tail -20 "$logs/eco915_repair.log"; exit 1; }
 grep -E "^(eco915|timing):" "$logs/eco915_repair.log"
 
+if grep -q "^eco915: 0 cells added, 0 moved or resized, 0 nets to route again" "$logs/eco915_repair.log"; then
+  "${openroad[@]}" eco/eco915_unrouted.tcl > "$logs/eco915_extract.log" 2>&1 || { tail -20 "$logs/eco915_extract.log"; exit 1; }
+  grep -E "^timing:" "$logs/eco915_extract.log"
+fi
 for attempt in 1 2 3 4; do
+  [ -e "$logs/eco915_extract.log" ] && break
   log=$logs/eco915_route_$attempt.log
   if "${openroad[@]}" flow/eco_route.tcl > "$log" 2>&1; then
     grep -E "^(eco|timing):" "$log"
