@@ -131,6 +131,39 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - 0
      - 7,743
      - `route-2 and signoff-3`_
+   * - eco-1
+     - 6095d19 (on route-2)
+     - repair on the routed database
+     - 1.136
+     - +0.067 (flow)
+     - 0
+     - -0.010 (FF, flow)
+     - n/a
+     - 0
+     - not recorded
+     - `eco-1`_
+   * - route-3
+     - f62be7b (RTL of f1f17f2)
+     - detailed route, repair, fill, GDS
+     - 1.136
+     - +0.040 (sign-off)
+     - 0
+     - +0.005 (FF, sign-off)
+     - 0
+     - 0
+     - 7,644
+     - `route-3 and signoff-6`_
+   * - eco915-1
+     - 26f6eb1 (on route-3)
+     - 915 MHz round, fill, GDS
+     - 1.092
+     - +0.014 (sign-off)
+     - 0
+     - +0.005 (FF, sign-off)
+     - n/a
+     - 0
+     - 7,644
+     - `eco915-1 and signoff915-2`_
 
 synth-16 and synth-20
 =====================
@@ -614,3 +647,155 @@ activity root's tree takes about 160 ps more to the gates, and the gated trees 1
 No run had overflow or a slew or capacitance miss at global route. cts-6 also pads early leaves within each
 group. What went unchecked: none of these was routed in detail, so whether grt-5's hold estimate closes
 sign-off's misses is a prediction only.
+
+route-3 and signoff-6
+=====================
+
+The first full run with the fault-restart fix in the RTL (f1f17f2), the wider M8 and M9 straps, the clock
+tree of cts-4 and the repair stage, built by the flow of f62be7b (its stage hashes are that commit's; the
+run was made in a second build folder from a084dbd, whose flow files are the same). Synthesis gave 41,954
+cells with the macros and 8,445 flops in 8 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at 1.136 ns
+     - Setup at 1.092 ns
+     - Hold at SS
+     - Hold at FF
+     - Clock-pin slew at TT
+   * - cts-7
+     - +54.2 ps
+     - +22.1 ps
+     - -4.3 ps
+     - +2.1 ps
+     - 47.4 ps
+   * - grt-7
+     - +38.8 ps
+     - +12.4 ps
+     - +25.5 ps
+     - +14.1 ps
+     - 46.9 ps
+   * - route-3, flow extraction
+     - +69.0 ps
+     - not reported
+     - +12.3 ps
+     - -6.7 ps
+     - 45.0 ps
+   * - eco-2, flow extraction
+     - +40.5 ps
+     - +14.1 ps
+     - +12.4 ps
+     - +4.0 ps
+     - 45.0 ps
+   * - signoff-6
+     - +40.5 ps
+     - not run
+     - +17.2 ps
+     - +5.5 ps
+     - 45.0 ps
+
+The tree stage split 5 leaves with 15 buffers and padded 33 groups with 144 buffers towards 483.9 ps;
+register insertion at SS came to 418.0 / 455.6 / 501.0 ps (min, mean, max, with OCV). Global routing
+had no overflow (M2 33.9%, M3 37.5%) and inserted 770 hold buffers. Detailed routing took 65 minutes with
+no violation left. The repair stage (eco-2) found no clock leaf over 56 ps at TT and no slew miss,
+added 12 hold buffers and rerouted 24 nets in one pass, which took 40 minutes, most of it in the
+router's passes over the whole die. The flow's report at 1.136 ns after the stage reads +40.5 ps, as
+sign-off does, while the route stage's +69.0 ps came from port references computed before the SPEF
+was read.
+
+The first sign-off run on it (signoff-5) passed every check and failed only on three rows of
+``signoff/pending`` that had nothing left under them (hold, slew and clock-pin slew), which were then
+removed::
+
+    fail pending/hold/*: nothing fails under the pending row ifu:slack:hold/*: remove the row
+    drop/VDD 0.91186 % (at most 2), 6.38 mV at u_lm.bank[14].u_bank.u_ram (100.68, 107.904)
+    drop/VSS 1.7784 % (at most 2), 12.4 mV at u_lm.bank[0].u_bank.u_ram (10.52, 22.944)
+    port_skew/func/SS/clk pass 0.048674 ns (at most 0.0568), u_lm.store_head_bank[12]_reg/CLK at 0.4831, mean 0.4344
+    slew/func/TT pass 44.98 ps (at most 60), u_lm.bank[0].u_bank.wdata[7]_reg/CLK; 0 of 8445 pins over
+
+signoff-6 is the same database at f62be7b with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS ifu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2 (signoff-3)
+     - route-3 (signoff-6)
+   * - Setup at SS, 1.136 ns
+     - +68.4 ps
+     - +40.5 ps
+   * - Hold at FF
+     - -7.3 ps, 12 endpoints
+     - +5.5 ps
+   * - Pins over the slew limit at SS
+     - 14
+     - 0
+   * - Clock-pin slew at TT
+     - 79.6 ps
+     - 45.0 ps
+   * - IR drop from the bumps, VDD / VSS
+     - 2.02% / 3.83% (ir-1)
+     - 0.91% / 1.78%
+   * - Port skew, sign-off
+     - 52.4 ps
+     - 48.7 ps
+   * - Mean clock insertion at SS, own report
+     - 503.2 ps
+     - 442.0 ps
+   * - Placed cells, cell area
+     - 54,640, 7,743 um2
+     - 51,946, 7,644 um2
+   * - Power on the workload (estimate)
+     - 72.2 mW
+     - 70.3 mW
+
+The own checks on signoff-6's netlist and parasitics: scan shift passes through all 8 chains (1,055 and
+1,056 flops), SLVT share is 0.33% (173 of 51,946 cells), the four-state reset check and the entry-count
+bench pass, and the routed pins match the pin file. The clock tree report gives 442.0 ps of mean insertion
+against the plan's 450 ps, and fails on the port registers, which lie -23.5 to +52.6 ps from their mean
+against the plan's 30 ps. The latest are the store queue's head bank registers on leaves that the tree
+stage split (R18). Idle power is 5.7% at 1.136 ns (1.084 against 19.153 mW of
+standard-cell power, on the final netlist with the TT parasitics and a blocked descriptor in every slot
+during idle), and the SRAMs add their 2.3 mW of leakage in idle. These rest on the typical-only SRAM
+model, so they are estimates. ``make handoff`` wrote every view of this database.
+
+What went unchecked: DRC ran on 88 of the die's 437 windows, as sign-off draws them. R18 and R19 of the
+second review are open, and their fixes need a new tree, so they are left to the next run.
+
+eco915-1 and signoff915-2
+=========================
+
+The 915 MHz round (``make eco915``) on route-3's final database, with signoff-6's SS and FF parasitics.
+Before repair the round read +14.1 ps of setup at SS at 1.092 ns and +4.0 ps of hold at FF (flow
+extraction), and +5.5 ps of hold at FF with sign-off's parasitics, since the flow repairs every stage at
+1.092 ns. Repair at 10 ps of setup margin and 5 ps of hold margin found nothing to do, so the round
+touched no instance (``eco/check_eco.py``: 0 of 51,964, every flop, SRAM and clock gate in place), and its
+database has route-3's wires. A first try routed that unchanged database again and did not converge
+(178 markers after two passes of the whole die, the router's own markers at its tiles' edges, which
+sign-off leaves out), so a round that changes nothing now only extracts its database.
+
+The first sign-off run at 1.092 ns (signoff915-1) passed 27 checks, ``frozen`` among them, and failed on
+power and IR because the workload ran at the bench's default 1.136 ns::
+
+    fail period/clk: the workload test=workload runs clk at 1.136 ns, and the mode func signs it off at 1.092 ns
+
+The configuration now passes ``+period_ns=1.092`` to the workload. signoff915-2, at 26f6eb1 with
+``--record``: ::
+
+    SIGNOFF PASS ifu_eco915: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures at 1.092 ns: setup +14.1 ps at SS and +251.9 ps at FF, hold +5.5 ps at FF, port skew 48.7 ps
+against 54.6 ps, clock-pin slew 45.0 ps at TT, IR drop 0.93% on VDD and 1.81% on VSS at 71.8 mW on the
+workload (estimate), DRC on 88 of 437 windows and LVS clean, and ``frozen`` reports no change to the logic,
+clock tree, pins, pin order or outline (0 cells added, removed, resized or moved, 0 nets rerouted). The own checks on signoff915-2's netlist and
+parasitics: ``eco/check_eco.py`` passes (0 of 51,964 instances touched against 4%), scan shift passes
+through all 8 chains, SLVT share is 0.33% against the specification's 25%, idle power is 5.6% at 1.092 ns
+(1.125 against 19.923 mW of standard-cell power, estimate), and the clock tree report gives route-3's
+figures (insertion passes, port registers +52.6 ps against 30 fails). ``make handoff-eco915`` wrote the
+views at 1.092 ns. ``make test-routed-checks`` on route-3 showed every own check of a routed database
+rejecting its bad inputs (28 cases: scan shift, SLVT share, clock tree, idle power, pins, ECO extent and
+frozen cells, bump feed points).

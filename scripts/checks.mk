@@ -137,7 +137,7 @@ check-bumps:
 
 test-check-bumps:
 	@mkdir -p $(CHECKS_DIR)/bumps_bad
-	sed 's/\["M9", 28.96, 25.0\]/["M9", 30.0, 25.0]/' signoff/ifu.toml > $(CHECKS_DIR)/bumps_bad/moved.toml
+	sed -E 's/^sources.VDD = \[\["M9", [0-9.]+,/sources.VDD = [["M9", 1.5,/' signoff/ifu.toml > $(CHECKS_DIR)/bumps_bad/moved.toml
 	grep -v "^# end of bump feed points" signoff/ifu.toml > $(CHECKS_DIR)/bumps_bad/no_marker.toml
 	$(call expect_failure,bumps_moved,$(BUMP_SOURCES) --config $(CHECKS_DIR)/bumps_bad/moved.toml --check,\
 	  "differ from the straps")

@@ -5,54 +5,52 @@ wafer-scale AI processor, with the tile's 32 KB local memory. It fetches RV32 bu
 hardware threads from a 4 KB two-way instruction cache, prefetches 128-bit tensor descriptors, checks
 each against the streams in flight and issues it to the datapath, and serves the datapath's two load
 ports and one store port from sixteen 256x64 SRAM banks. The block is built in ASAP7 as one flat level,
-`ifu` (top module `sandgrouse_ifu`), for 880 MHz, with a timing ECO to 915 MHz to follow on the routed
+`ifu` (top module `sandgrouse_ifu`), for 880 MHz, and taken to 915 MHz by a timing ECO on the routed
 database.
 
-![Routed layout, run route-2: banks in four columns on the west, cache ways at the north, logic in the east half](runs/layout.png)
+![Routed layout of route-3: banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at a428fc4, and the outline is fixed at a core of
-215.838 x 179.820 um (die 220.158 x 184.140 um). The frozen RTL was taken through the flow to a routed,
-filled GDS with no routing violation (route-2), and the whole sign-off run on it (signoff-3) passed 24
-checks, setup in both modes at every corner, DRC, LVS, IR drop, equivalence and gate simulation among them.
-It failed on hold at FF by 7.3 ps on 12 scan-in endpoints, on 14 nets over the slew limit, on clock-pin slew
-at TT (79.6 ps against 60) and on the record. A second run with `--record` (signoff-4) wrote
-`runs/signoff.csv` and ended SIGNOFF FAIL only on the record's pending row, which is now removed, so the
-open items are hold, slew and clock-pin slew. A repair stage on
-the routed database for the hold and slew misses is the next step and not yet in the flow.
-The clock tree has the plan's trunk, but its mean insertion is 503 ps against the plan's 300 ps. The
-915 MHz ECO has not been started. Each miss stands in `signoff/pending` with its figure and cause. The runs
-and their records are in `runs/`.
+Placement density of the same database is in `runs/density.png`.
+
+**Status.** The 880 MHz database (route-3) passes every sign-off check: SIGNOFF PASS at 1.136 ns with 28 checks (signoff-6). The 915 MHz database
+(eco915-1) passes every sign-off check at 1.092 ns, with 29 checks (signoff915-2). Its timing round found nothing to repair and touched no instance, because the flow repairs every stage at 1.092 ns already. The one item open is the plan's 30 ps spread of clock arrival at the port registers,
+which route-3 misses at +52.6 ps (the store queue's registers on split clock leaves, review finding R18);
+sign-off's own port skew bar is met at both clocks. The RTL was frozen at a428fc4 and changed once since, at
+f1f17f2, for a failing test (a faulted thread's rewritten list was never read after the fault cleared).
+Release 1.0 is not tagged: it needs one `make signoff` from an empty build folder, about four hours from synthesis to both sign-offs, and that run has not been made. The figures here come from route-3 and eco915-1, whose stage hashes match commit 26f6eb1 (`make` finds nothing to rebuild), but that is not the same as a run from an empty folder. Runs and their records are in `runs/`, open items in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit named. Power rests on the SRAMs' typical-only model, so it
-is an estimate.
+Figures are from the runs named, on the commit named. route-3 was built by the flow of f62be7b (the
+stages' content hashes are those of that commit), and signed off as signoff-6 at f62be7b. The 915 MHz round eco915-1 was made and signed off (signoff915-2) at 26f6eb1. Power
+rests on the SRAMs' typical-only model, so it is an estimate.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | 880 MHz database (route-3) | 915 MHz database (eco915-1) |
 |---|---|---|---|
-| Fetch rate | at least 0.995 bundles a cycle | 1.000 | bench `test=workload`, f840c68 |
-| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone | bench `test=workload` and `test=single`, f840c68 |
-| Load rate | at least 1.99 a cycle | 2.000 | bench `test=workload`, f840c68 |
-| Store rate | at least 0.995 a cycle | 1.000 | bench `test=workload`, f840c68 |
-| Bench runs | all pass | 15 of 15 items | signoff-3, 5a59ce2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-3, 5a59ce2 |
-| Coverage | 90% of lines and branches | 100%, 100% | signoff-3, 5a59ce2 |
-| Size | about 50,000 cells (at most 100,000) | 38,630 logic cells synthesized, 54,640 placed with taps, tree and repair | signoff-3, 5a59ce2 |
-| Setup at 1.136 ns | no negative slack | +68.4 ps at SS, +298.1 ps at FF, extracted | signoff-3, 5a59ce2 |
-| Setup at 1.092 ns | reached by ECO | +20.6 ps at global route (the flow repairs at 1.092 ns) | grt-3, 5a59ce2 |
-| Hold | no negative slack | -0.6 ps at SS, -7.3 ps at FF on 12 scan-in endpoints | signoff-3, 5a59ce2 |
-| Routing | no violation | 0 | route-2, signoff-3 |
-| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.38% | signoff-3, scripts/slvt_share.py |
-| Idle power | at most 15% of full load | 6.0% at both clocks with a blocked descriptor in every slot (1.285 against 21.540 mW at 1.136 ns, 1.334 against 22.406 mW at 1.092 ns; macros 2.32 mW in idle, all leakage; estimate) | signoff-3, scripts/idle_power.py |
-| Clock insertion | plan: about 300 ps at SS | 503 ps mean, extracted; unit gates at 140 ps | signoff-3, scripts/clock_tree_report.py |
-| Port register skew | within 30 ps of the mean (sign-off: 5% of the period) | -42.4 to +37.2 ps; sign-off's check passes at 52.4 ps | signoff-3 |
-| Clock-pin slew | at most 60 ps at TT | 79.6 ps on 27 pins | signoff-3 |
-| Utilization | 54% at 1.2 to 1 | 54.0%, core 215.838 x 179.820 um | floorplan of route-2, 6f5c0aa |
-| Static IR drop | within 2% | 0.49%, fed from all M9 pin shapes (optimistic) | signoff-3 |
-| DRC, LVS | clean | pass (DRC on 88 of 437 windows) | signoff-3 |
-| Power on the workload | reported | 72.2 mW, 55.2 mW of it in the SRAMs (estimate) | signoff-3 |
-| 915 MHz ECO | signed off at 1.092 ns | not started | |
-| Sign-off | SIGNOFF PASS | 25 checks pass; slack, electrical and clocks open (listed in `signoff/pending`) | signoff-4, 808cd70 |
+| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-6) | same RTL |
+| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-6) | same RTL |
+| Load rate | at least 1.99 a cycle | 2.000 (signoff-6) | same RTL |
+| Store rate | at least 0.995 a cycle | 1.000 (signoff-6) | same RTL |
+| Bench runs | all pass | 15 of 15 items (signoff-6) | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-6) | same RTL |
+| Coverage | 90% of lines and branches | 100%, 100% (signoff-6) | same RTL |
+| Size | about 50,000 cells (at most 100,000) | 37,705 logic cells, 51,946 placed with taps, tree and repair (signoff-6) | the same cells |
+| Setup | no negative slack | +40.5 ps at SS, +271.7 ps at FF, at 1.136 ns (signoff-6) | +14.1 ps at SS, +251.9 ps at FF, at 1.092 ns (signoff915-2) |
+| Hold | no negative slack | +5.5 ps at FF, +8.8 ps at TT, +17.2 ps at SS (signoff-6) | +5.5 ps at FF, +8.8 ps at TT, +17.2 ps at SS (signoff915-2) |
+| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-6) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-2) |
+| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-6) | pass (signoff915-2) |
+| Clock-pin slew | at most 60 ps at TT | 45.0 ps (signoff-6) | 45.0 ps (signoff915-2) |
+| Port register skew | sign-off: 5% of the period; plan: 30 ps | 48.7 ps against 56.8 (signoff-6); -23.5 to +52.6 ps against the plan's 30, open (scripts/clock_tree_report.py) | 48.7 ps against 54.6 (signoff915-2); the same tree |
+| Clock insertion | plan: 450 ps at SS (first 300 ps) | 442.0 ps mean at SS, no derate (scripts/clock_tree_report.py); 434 ps sign-off's mean with derates | the same tree |
+| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.33% (scripts/slvt_share.py) | 0.33% (scripts/slvt_share.py) |
+| Idle power | at most 15% of full load | 5.7% at 1.136 ns with a blocked descriptor in every slot (1.084 against 19.153 mW of standard-cell power; macros 2.3 mW of leakage in idle; estimate, scripts/idle_power.py) | 5.6% at 1.092 ns with a blocked descriptor in every slot (1.125 against 19.923 mW; estimate, scripts/idle_power.py) |
+| Static IR drop | within 2% per rail, fed from the bumps | 0.91% VDD, 1.78% VSS (signoff-6) | 0.93% VDD, 1.81% VSS (signoff915-2) |
+| Power on the workload | reported | 70.3 mW, 55.2 mW of it in the SRAMs (estimate, signoff-6) | 71.8 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-2) |
+| Scan shift | every chain | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) |
+| ECO extent | at most 4% of instances touched | | 0 of 51,964 instances touched, every flop, SRAM and clock gate in place (eco/check_eco.py); sign-off's frozen logic, clock tree, pins, pin order and outline unchanged (signoff915-2) |
+| Utilization | 54% at 1.2 to 1 | 54.0%, core 215.838 x 179.820 um, die 40,540 um2 (signoff-6) | same outline |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (signoff-6, f62be7b) | SIGNOFF PASS, 29 checks (signoff915-2, 26f6eb1) |
 
 ## Layout of the repository
 
@@ -84,11 +82,15 @@ platform in `$FLOW_HOME`. The Murphi models need Debian's `rumur`.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow by stage, into `build/ifu/` |
 | `make cells` | synthesized cell count |
 | `make model` | the Murphi models (outside CI) |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock tree, global and detailed route, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off into `build/ifu/signoff`, then the own checks and the hand-off views |
-| `make handoff` | hand-off views in `build/ifu/handoff`: GDS, abstract LEF, netlist, SDC, and SPEF and Liberty for the slow and fast corners |
-| `$PYTHON_EXE scripts/layout_picture.py GDS PNG` | the layout picture in `runs/layout.png` |
-| `bash tb/run_probes.sh` | the idle run with probes on the prefetch gate and the issue candidate |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed route, repair on the routed database, fill and GDS |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off into `build/ifu/signoff`, the own checks and the hand-off views, then the 915 MHz round and the same for its database (`SIGNOFF_ARGS=--record` records both) |
+| `make eco915`, `make signoff-eco915` | the 915 MHz round into `build/ifu_eco915/`, and its sign-off (`signoff/ifu_eco915.toml`), own checks and views |
+| `make handoff`, `make handoff-eco915` | hand-off views of each database in its `handoff/` folder: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and Liberty for the slow and fast corners |
+| `make check-pins`, `make pin-tables` | the routed pins against `flow/pins/ifu.pins`, and the integration notes' pin tables |
+| `make check-bumps` | the bump feed points in both sign-off configurations against the M9 straps |
+| `make test-routed-checks` | every own check of a routed database against its bad inputs |
+| `$PYTHON_EXE scripts/layout_picture.py --odb DB --out PNG` | the layout picture in `runs/layout.png`; `scripts/density_picture.py` the density picture |
+| `bash tb/run_probes.sh` | the idle and reset runs with probes on the prefetch gate, the issue candidate and internal returns; `tb/run_probes_bad.sh` and `tb/run_case_bad.sh` show them failing on mutated copies |
 | `make checks`, `make test-checks` | own checks (scan shift, SLVT share, clock tree, idle power), and each against its bad inputs |
 | `python3 scripts/reset_xcheck.py` | four-state reset check in Icarus |
 | `bash scripts/bench_entries.sh` | the entry-dependent bench runs at 12 and 20 register file entries |
