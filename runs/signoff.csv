@@ -27,3 +27,31 @@ ifu,setup_slack_ns,0.040483
 ifu,synth_cells,41954
 ifu,timed_endpoints,38308
 ifu,wire_length_um,500990
+ifu_eco915,bench_cycles,6569
+ifu_eco915,bench_decode_receiver_filled,19
+ifu_eco915,bench_desc_rate,0.5
+ifu_eco915,bench_fetch_rate,1
+ifu_eco915,bench_idle_end_ns,1610.28
+ifu_eco915,bench_idle_start_ns,701.48
+ifu_eco915,bench_issue_receiver_filled,42
+ifu_eco915,bench_load_rate,2
+ifu_eco915,bench_single_thread_desc_rate,0.5
+ifu_eco915,bench_single_thread_longest_burst,1
+ifu_eco915,bench_single_thread_prefetched_burst,5
+ifu_eco915,bench_single_thread_window_cycles,2000
+ifu_eco915,bench_store_rate,1
+ifu_eco915,bench_window_cycles,2400
+ifu_eco915,bench_workload_end_ns,6500.76
+ifu_eco915,bench_workload_start_ns,3774.36
+ifu_eco915,cell_area_um2,7643.87
+ifu_eco915,core_area_um2,38812
+ifu_eco915,die_area_um2,40539.9
+ifu_eco915,excepted_endpoints,0
+ifu_eco915,exceptions,2
+ifu_eco915,hold_slack_ns,0.005459
+ifu_eco915,period_ns,1.092
+ifu_eco915,power_mw,71.8252
+ifu_eco915,setup_slack_ns,0.014083
+ifu_eco915,synth_cells,51946
+ifu_eco915,timed_endpoints,38308
+ifu_eco915,wire_length_um,500990
