@@ -288,7 +288,8 @@ def loads_through_buffers(net, seen):
 
 def source_through_buffers(net):
     """The port that drives net through buffers only, or None."""
-    for _ in range(64):
+    # Repair strings scan_en through a buffer chain over 64 deep; the bound only stops a loop.
+    for _ in range(10000):
         if net is None:
             return None
         inputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
