@@ -52,6 +52,22 @@ rests on the SRAMs' typical-only model, so it is an estimate.
 | Utilization | 54% at 1.2 to 1 | 54.0%, core 215.838 x 179.820 um, die 40,540 um2 (signoff-6) | same outline |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (signoff-6, f62be7b) | SIGNOFF PASS, 29 checks (signoff915-2, 26f6eb1) |
 
+## Release
+
+Both configurations pass sign-off's release bars on these databases, at commit 54d78e0 with nothing
+pending in sign-off's terms:
+
+    SIGNOFF PASS ifu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ifu_eco915: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Closed: function, coverage and mutants, setup, hold, slew and clock-pin slew, IR drop from the bumps, DRC,
+LVS and routing, equivalence, idle power at both clocks, and the ECO extent. Open: the plan's 30 ps spread
+of clock arrival at the port registers (+52.6 ps, R18 and R19 in *Sandgrouse-IFU design review*), and a
+scan enable that placement's slew repair strings through a chain of 65 buffers to the farthest flops
+(shift timing passes with 4.36 ns of setup slack at SS, but the tree is poor). Release 1.0 is not tagged
+yet, because a tag needs the `make signoff` run from an empty build folder that the table cites, and that
+run (about four hours) has not been made.
+
 ## Layout of the repository
 
 | Folder | Contents |
