@@ -13,9 +13,9 @@ database.
 Placement density of the same database is in `runs/density.png`.
 
 **Status.** The 880 MHz database (route-3) passes every sign-off check: SIGNOFF PASS at 1.136 ns with 28 checks (signoff-6). The 915 MHz database
-(eco915-1) passes every sign-off check at 1.092 ns, with 29 checks (signoff915-2). Its timing round found nothing to repair and touched no instance, because the flow repairs every stage at 1.092 ns already. The one item open is the plan's 30 ps spread of clock arrival at the port registers,
-which route-3 misses at +52.6 ps (the store queue's registers on split clock leaves, review finding R18);
-sign-off's own port skew bar is met at both clocks. The RTL was frozen at a428fc4 and changed once since, at
+(eco915-1) passes every sign-off check at 1.092 ns, with 29 checks (signoff915-2). Its timing round found nothing to repair and touched no instance, because the flow repairs every stage at 1.092 ns already. Open are the plan's 30 ps spread of clock arrival at the port registers,
+which route-3 misses at +52.6 ps (the store queue's registers on split clock leaves, review finding R18),
+while sign-off's own port skew bar is met at both clocks, and the scan enable's 65-buffer chain (see Release). The RTL was frozen at a428fc4 and changed once since, at
 f1f17f2, for a failing test (a faulted thread's rewritten list was never read after the fault cleared).
 Release 1.0 is not tagged: it needs one `make signoff` from an empty build folder, about four hours from synthesis to both sign-offs, and that run has not been made. The figures here come from route-3 and eco915-1, whose stage hashes match commit 26f6eb1 (`make` finds nothing to rebuild), but that is not the same as a run from an empty folder. Runs and their records are in `runs/`, open items in
 `signoff/pending`.
