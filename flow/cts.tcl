@@ -283,6 +283,7 @@ set slow_leaves 0
 set leaves_moved 0
 set leaves_split 0
 set split_count 0
+set split_buffers {}
 foreach {net slew} [leaf_slews] {
   if {$slew <= $::env(CLOCK_SLEW_PS)} {
     continue
@@ -324,12 +325,15 @@ foreach {net slew} [leaf_slews] {
     incr leaves_moved
     continue
   }
+  # Each group's buffer takes the input of the leaf driver that it replaces, so that every register
+  # keeps its depth in the tree, and the old driver and its net go.
+  set driver_input [[$driver findITerm A] getNet]
   foreach group $groups {
     set buffer [odb::dbInst_create $block $leaf_master clkbuf_split_$split_count]
     set group_net [odb::dbNet_create $block clknet_split_$split_count]
     incr split_count
     $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $driver_input
     [$buffer findITerm Y] connect $group_net
     foreach sink $group {
       set iterm [lindex $sink 0]
@@ -338,7 +342,13 @@ foreach {net slew} [leaf_slews] {
     }
     $buffer setLocation {*}[centre $group]
     $buffer setPlacementStatus PLACED
+    lappend split_buffers $buffer
   }
+  if {[llength [$net getITerms]] != 1} {
+    error "leaf [$net getName] keeps [expr {[llength [$net getITerms]] - 1}] sinks after its split"
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
   incr leaves_split
 }
 detailed_placement
@@ -380,127 +390,6 @@ foreach {net slew} [leaf_slews] {
 }
 puts [format "cts: %d leaves over %s ps at the slow corner, %d split with %d leaf buffers, %d drivers moved to their sinks, %d upsized, worst now %.1f ps" \
   $slow_leaves $::env(CLOCK_SLEW_PS) $leaves_split $split_count $leaves_moved $leaves_upsized $worst_leaf]
-
-# Balance the trees below the trunk
-# Each tree was built alone, so the registers behind one gate or root can be clocked 150 ps before
-# those behind another. Every group of registers that is early against the latest group gets
-# buffers between its gate (or root) and its tree, in two rounds, the second with the delay of a
-# buffer as measured in the first.
-estimate_parasitics -placement
-proc tree_group {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] \
-          && ![string match clk_pad* [$inst getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-proc group_means {} {
-  set arrivals [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set root [tree_group [sta::sta_to_db_pin $pin]]
-    if {$root eq ""} {
-      continue
-    }
-    if {[string match ICG* [[$root getMaster] getName]] || [$root getName] eq "clk_register_root"} {
-      dict lappend arrivals $root [get_property $pin arrival_max_rise]
-    }
-  }
-  set means [dict create]
-  dict for {root values} $arrivals {
-    dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
-set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
-set pad_delay 25.0
-set pad_count 0
-set means [group_means]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-foreach round {1 2} {
-  set padded {}
-  dict for {root mean} $means {
-    # the first round rounds down, so that no group passes the target
-    set stages [expr {int(($target - $mean) / $pad_delay + ($round == 1 ? 0.3 : 0.5))}]
-    if {$stages < 1} {
-      continue
-    }
-    if {$stages > 16} {
-      error "[$root getName] is [format %.0f [expr {$target - $mean}]] ps early, more than buffers should pad"
-    }
-    # An activity gate is padded at its clock input, so that the gate opens with its registers and
-    # its enable, decoded from registers and ports, gets the same time as their data. A unit gate
-    # stays at the trunk and, like the ungated root, is padded at its output.
-    if {[string match ICG* [[$root getMaster] getName]] && $root ni $unit_gates} {
-      set iterm [$root findITerm CLK]
-      set far_net [$iterm getNet]
-      set near_net [odb::dbNet_create $block clk_pad_${pad_count}_net]
-      set from_net $far_net
-      set to_net $near_net
-    } else {
-      foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} {
-          break
-        }
-      }
-      set far_net [$iterm getNet]
-      set near_net [odb::dbNet_create $block clk_pad_${pad_count}_net]
-      set from_net $near_net
-      set to_net $far_net
-    }
-    $near_net setSigType CLOCK
-    lassign [$iterm getAvgXY] - x y
-    $iterm disconnect
-    $iterm connect $near_net
-    set net $from_net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $pad_master clk_pad_$pad_count]
-      incr pad_count
-      [$buffer findITerm A] connect $net
-      if {$stage == $stages - 1} {
-        set net $to_net
-      } else {
-        set net [odb::dbNet_create $block clk_pad_${pad_count}_net]
-        $net setSigType CLOCK
-      }
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
-    lappend padded [list $root $mean $stages]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set after [group_means]
-  set moved_total 0.0
-  set moved_stages 0
-  foreach entry $padded {
-    lassign $entry root mean stages
-    set moved_total [expr {$moved_total + [dict get $after $root] - $mean}]
-    incr moved_stages $stages
-  }
-  if {$moved_stages} {
-    set pad_delay [expr {$moved_total / $moved_stages}]
-  }
-  set values [dict values $after]
-  puts [format "cts: round %d padded %d groups with %d buffers of %.1f ps towards %.1f ps, groups now %.1f to %.1f ps" \
-    $round [llength $padded] $moved_stages $pad_delay $target [tcl::mathfunc::min {*}$values] \
-    [tcl::mathfunc::max {*}$values]]
-  set means $after
-}
 
 # The leaf nets below one clock net: nets of the tree that drive register clock pins.
 proc tree_leaves {net} {
@@ -568,6 +457,264 @@ foreach entry $macro_clocks {
   puts [format "cts: %s clock from a copy of %s, %.1f um away" [$macro getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
+
+
+# Balance the trees below the trunk
+# Each tree was built alone, so the registers behind one gate or root can be clocked 150 ps before
+# those behind another. Every group of registers that is early against the latest group gets
+# buffers between its gate (or root) and its tree. The stage counts are taken from the delay of a
+# pad in a chain as measured in the round before (26.4 to 26.9 ps at the slow corner in cts-4), a
+# group that a round took past the target gives pads back, and the rounds end when every group lies
+# within half a pad of the target. This runs after the SRAM clock buffers, whose load it then sees.
+estimate_parasitics -placement
+proc tree_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] \
+          && ![string match clk_pad* [$inst getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc group_means {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set root [tree_group [sta::sta_to_db_pin $pin]]
+    if {$root eq ""} {
+      continue
+    }
+    if {[string match ICG* [[$root getMaster] getName]] || [$root getName] eq "clk_register_root"} {
+      dict lappend arrivals $root [get_property $pin arrival_max_rise]
+    }
+  }
+  set means [dict create]
+  dict for {root values} $arrivals {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+# The pin of a group's root that its pads stand on: an activity gate is padded at its clock input,
+# so that the gate opens with its registers and its enable, decoded from registers and ports, gets
+# the same time as their data. A unit gate stays at the trunk and, like the ungated root, is padded
+# at its output.
+proc pad_pin {root} {
+  if {[string match ICG* [[$root getMaster] getName]] && $root ni $::unit_gates} {
+    return [list [$root findITerm CLK] input]
+  }
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list $iterm output]
+    }
+  }
+  error "[$root getName] has no output"
+}
+proc add_pads {root stages} {
+  lassign [pad_pin $root] iterm side
+  add_pads_at $iterm $side $stages
+}
+proc add_pads_at {iterm side stages} {
+  global block pad_master pad_count
+  set far_net [$iterm getNet]
+  set near_net [odb::dbNet_create $block clk_pad_${pad_count}_net]
+  if {$side eq "input"} {
+    set from_net $far_net
+    set to_net $near_net
+  } else {
+    set from_net $near_net
+    set to_net $far_net
+  }
+  $near_net setSigType CLOCK
+  lassign [$iterm getAvgXY] - x y
+  $iterm disconnect
+  $iterm connect $near_net
+  set net $from_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $pad_master clk_pad_$pad_count]
+    incr pad_count
+    [$buffer findITerm A] connect $net
+    if {$stage == $stages - 1} {
+      set net $to_net
+    } else {
+      set net [odb::dbNet_create $block clk_pad_${pad_count}_net]
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+# The pad next to the root's pad pin, or NULL when there is none.
+proc next_pad {root} {
+  lassign [pad_pin $root] iterm side
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq $root || ![string match clk_pad* [$inst getName]]} {
+      continue
+    }
+    if {($side eq "input" && [$other isOutputSignal]) || ($side eq "output" && ![$other isOutputSignal])} {
+      if {$side eq "output" && [llength [$net getITerms]] != 2} {
+        return NULL
+      }
+      return $inst
+    }
+  }
+  return NULL
+}
+# Take one pad out of a chain: the pins on its pad net move to the net on its other side.
+proc remove_pad {pad} {
+  set in_net [[$pad findITerm A] getNet]
+  set out_net [[$pad findITerm Y] getNet]
+  if {[string match clk_pad* [$out_net getName]]} {
+    set keep $in_net
+    set drop $out_net
+  } else {
+    set keep $out_net
+    set drop $in_net
+  }
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  foreach iterm [$drop getITerms] {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $drop
+}
+set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+set pad_delay 26.5
+set pad_count 0
+set pads [dict create]
+
+# A split buffer keeps the depth of the leaf driver that it replaced, but where the tree builder hung
+# registers high in its tree, as on the ungated root's level-1 net, they come early once the slow
+# leaf is gone. Each split buffer whose registers are clocked more than half a pad before their
+# group's mean gets pads ahead of it.
+proc split_means {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match clk* [$driver getName]]} {
+        break
+      }
+      if {[string match clkbuf_split_* [$driver getName]]} {
+        dict lappend arrivals $driver [get_property $pin arrival_max_rise]
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set means [dict create]
+  dict for {buffer values} $arrivals {
+    dict set means $buffer [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+set means [group_means]
+set leaf_pads 0
+dict for {buffer mean} [split_means] {
+  set root [tree_group [$buffer findITerm A]]
+  if {$root eq "" || ![dict exists $means $root]} {
+    continue
+  }
+  set stages [expr {int(floor(([dict get $means $root] - $mean) / $pad_delay + 0.5))}]
+  puts [format "cts: split buffer %s clocks its registers at %.1f ps, %.1f ps from its group's mean, %d pads" \
+    [$buffer getName] $mean [expr {$mean - [dict get $means $root]}] [expr {max($stages, 0)}]]
+  if {$stages > 0} {
+    add_pads_at [$buffer findITerm A] input $stages
+    incr leaf_pads $stages
+  }
+}
+if {$leaf_pads} {
+  detailed_placement
+  estimate_parasitics -placement
+  set means [group_means]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set before [dict values $means]
+puts [format "cts: before balancing %d groups lie from %.1f to %.1f ps, target %.1f ps" [dict size $means] \
+  [tcl::mathfunc::min {*}$before] $target $target]
+for {set round 1} {$round <= 5} {incr round} {
+  set changed {}
+  dict for {root mean} $means {
+    set stages [expr {int(floor(($target - $mean) / $pad_delay + 0.5))}]
+    set have [expr {[dict exists $pads $root] ? [dict get $pads $root] : 0}]
+    if {$stages < -$have} {
+      set stages [expr {-$have}]
+    }
+    if {$stages == 0} {
+      continue
+    }
+    if {$have + $stages > 16} {
+      error "[$root getName] is [format %.0f [expr {$target - $mean}]] ps early, more than buffers should pad"
+    }
+    if {$stages > 0} {
+      add_pads $root $stages
+    } else {
+      for {set n 0} {$n < -$stages} {incr n} {
+        set pad [next_pad $root]
+        if {$pad eq "NULL"} {
+          error "no pad to take from [$root getName]"
+        }
+        remove_pad $pad
+      }
+    }
+    dict set pads $root [expr {$have + $stages}]
+    lappend changed [list $root $mean $stages]
+  }
+  if {![llength $changed]} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [group_means]
+  set moved_total 0.0
+  set moved_stages 0
+  foreach entry $changed {
+    lassign $entry root mean stages
+    set moved_total [expr {$moved_total + abs([dict get $after $root] - $mean)}]
+    incr moved_stages [expr {abs($stages)}]
+  }
+  set pad_delay [expr {$moved_total / $moved_stages}]
+  set values [dict values $after]
+  puts [format "cts: round %d changed %d groups by %d pads of %.1f ps towards %.1f ps, groups now %.1f to %.1f ps" \
+    $round [llength $changed] $moved_stages $pad_delay $target [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+  set means $after
+}
+set total_pads 0
+set padded_groups 0
+foreach count [dict values $pads] {
+  incr total_pads $count
+  if {$count} {
+    incr padded_groups
+  }
+}
+dict for {root mean} $means {
+  if {abs($mean - $target) > 15.0} {
+    puts [format "cts: group %s ends %.1f ps from the target" [$root getName] [expr {$mean - $target}]]
+  }
+}
+puts [format "cts: %d pads in %d groups" $total_pads $padded_groups]
 
 estimate_parasitics -placement
 repair_clock_nets
