@@ -325,8 +325,11 @@ The tree builder runs only below the trunk, once for each root and gated clock, 
 one tree against another. We balance them afterwards. Every group of registers behind one gate or root
 whose mean arrival is early against the latest group gets buffers of about 25 ps each, at the clock input of
 an activity gate (so the gate opens with its registers) or at the output of a unit gate or root. The
-groups are meant to end within about 25 ps of each other, though the second review found 52.7 ps left
-between them in route-3's tree (R19), and a split leaf adds a stage that the balance does not see (R18).
+number of pads comes from the delay of a pad in a chain as measured in the round before, a group that a
+round took past the target gives pads back, and the rounds end when every group lies within half a pad
+of the target, so the groups end within about 25 ps of each other (R19). A slow leaf that the tree stage
+splits keeps its depth: the new leaf buffers take the input of the driver that they replace, and a split
+buffer whose registers come more than half a pad early gets pads ahead of it (R18).
 Clock gates in the tree are LVT at drive 4, which saves about 30 ps against the wrapper's RVT gate
 at drive 2. The skew target at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
 so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus
