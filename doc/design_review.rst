@@ -239,7 +239,7 @@ before the change is cts-3.
        target, and ends when no group is more than half a pad from it. In cts-8 that took four rounds and
        left the group means 471.1 to 496.2 ps, 25.1 ps apart, so a stop at 25 ps would have failed the
        stage by 0.1 ps; the stage reports the spread instead. The port registers lie -17.8 to +21.2 ps
-       from their mean at global route (grt-8), against -30.6 to +52.1 ps in grt-7.
+       from their mean at global route (grt-8), against -30.6 to +52.1 ps in grt-7. On the routed database of the clean run (route-4, signoff-7) they lie -33.8 to +28.7 ps from it, and sign-off's port skew is 41.1 ps (48.7 on route-3); the early side is open in ``signoff/pending``.
      - balancing lines of the clock tree stage's log, own clock tree report
    * - R20
      - Hold into the bank column registers now fails first at SS. After hold repair (7,144 buffers) and

@@ -136,13 +136,13 @@ to the built insertion below. Both databases have the same tree, since the ECO c
      - 442 ps
      -
    * - Registers on port paths, earliest and latest against their mean
-     - -23.5 and +52.6 ps
+     - -33.8 and +28.7 ps
      -
    * - Sign-off's port skew (bar: 5% of the period)
-     - 48.7 ps
-     - 33.5 ps
+     - 41.1 ps
+     - 24.4 ps
 
-The figures are route-3's (signoff-6). ``rst_n`` is synchronous and is registered inside the block, so it
+The figures are route-4's (signoff-7, run clean-2 at 622e63c), and the 915 MHz database has the same tree. ``rst_n`` is synchronous and is registered inside the block, so it
 needs only the 50% budget of an ordinary input. The block drives ``fab_link_rst_n`` to reset the router's
 end of the configuration link with it.
 
@@ -154,7 +154,7 @@ Supply): VDD and VSS bumps each on a 50 um pitch, the VSS array half a pitch fro
 directions, each landing on the M9 strap of its net. The M9 straps are 2 um wide, every 6 um for each net.
 Sign-off takes the 16 VDD and 12 VSS bumps over the block as the only sources, with the SRAMs at their
 Liberty power plus 1.5 mW a bank and 2.5 mW a way. The static drop within the block is then 0.91% on VDD
-and 1.78% on VSS (route-3, signoff-6, at 70.3 mW on the workload), worst at bank 0 in the south-west corner
+and 1.78% on VSS (route-4, signoff-7, at 70.2 mW on the workload; 0.93% and 1.81% at 1.092 ns, signoff915-3), worst at bank 0 in the south-west corner
 for VSS. It is budgeted at the whole 2% of the supply, since the block has one level, so the tile's grid
 must add its own drop budget on top. The SRAMs have no power-down, so their 2.3 mW of leakage (by their
 Liberty) is present in every state.
@@ -163,16 +163,16 @@ The two steppings
 =================
 
 The 915 MHz database is the 880 MHz one after one timing round (``make eco915``): same RTL, floorplan, pins,
-clock tree and grid. The round found nothing to repair on route-3 and touched no instance, so the
+clock tree and grid. The round found nothing to repair on route-4 and touched no instance, so the
 two databases have the same cells and wires, and differ only in the period that their views are timed at.
-Both are signed off (signoff-6 at 1.136 ns and signoff915-2 at 1.092 ns). Its views are timed at 1.092 ns, so the port budgets above shrink
+Both are signed off (signoff-7 at 1.136 ns and signoff915-3 at 1.092 ns). Its views are timed at 1.092 ns, so the port budgets above shrink
 with the period and the Liberty's arcs are those of the faster clock.
 
 Pin order
 =========
 
 The tables give every signal pin in the order of ``flow/pins/ifu.pins``, with its layer and the position of
-its centre in the final database of run route-3 (the 915 MHz database has the same pins). Positions on the west and east edges are heights above the
+its centre in the final database of run route-4 (the 915 MHz database has the same pins). Positions on the west and east edges are heights above the
 die's south edge, and positions on the north edge are distances from its west edge. The floorplan spreads
 each edge's pins evenly, over the core height on the west and east edges and over the bank columns on the
 north edge, and puts each pin on its nearest track. The supply pins are the M9 straps and are not listed.

@@ -164,6 +164,50 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - 0
      - 7,644
      - `eco915-1 and signoff915-2`_
+   * - grt-8
+     - 622e63c (on route-3's placement)
+     - global route
+     - 1.136
+     - +0.046
+     - 0
+     - +0.015 (FF)
+     - 0
+     - not run
+     - not recorded
+     - `cts-8 to release-2`_
+   * - clean-1
+     - 6c42ed7
+     - detailed route, stopped
+     - 1.136
+     - +0.069 (flow, route)
+     - 0
+     - -0.007 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - `cts-8 to release-2`_
+   * - route-4
+     - 622e63c (run clean-2, empty build folder)
+     - detailed route, repair, fill, GDS
+     - 1.136
+     - +0.045 (sign-off)
+     - 0
+     - +0.005 (FF, sign-off)
+     - 0
+     - 0
+     - 7,642
+     - `cts-8 to release-2`_
+   * - eco915-2
+     - 622e63c (run clean-2, on route-4)
+     - 915 MHz round, fill, GDS
+     - 1.092
+     - +0.019 (sign-off)
+     - 0
+     - +0.005 (FF, sign-off)
+     - n/a
+     - 0
+     - 7,642
+     - `cts-8 to release-2`_
 
 synth-16 and synth-20
 =====================
@@ -815,3 +859,95 @@ run from an empty build folder that a release rests on has not been made. CI on 
 stopped at the floorplan check on ``gpl.odb``, because placement's slew repair had strung ``scan_en``
 through 65 buffers to ``dp_desc1_data[100]_reg``, one more than the check's loop bound. The bound is
 raised. The chain itself is a weakness of the scan enable's tree, listed in the README.
+
+cts-8 to release-2
+==================
+
+R18 and R19 of the second review, fixed in the tree stage at 622e63c (``flow/cts.tcl``), judged first at
+global route from route-3's placement in a scratch build folder (cts-8, grt-8), then built with
+everything else by one ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` from an empty build folder on a
+clean checkout of 622e63c (run clean-2). The split buffers now take the input of the leaf driver that
+they replace, and that driver goes. That alone left ``rst_entry_n_reg`` 82.5 ps before the port
+registers' mean at the tree stage, because the tree builder had hung it on the ungated root's level-1
+net, so a split buffer whose registers come more than half a pad before their group's mean now gets pads
+ahead of it (3 pads on one, 1 on three others). Balancing runs after the SRAM clock buffers, counts pads
+from the delay measured in the round before, gives pads back, and ends when every group lies within half a
+pad of the target (four rounds; group means 471.1 to 496.2 ps at SS, 141 pads).
+
+A second clean run at the commit before (clean-1, 6c42ed7) was started at the same time as a fallback.
+Its stages to detailed route gave route-3's figures line for line (synthesis, placement, tree and route
+logs' timing lines equal), which shows that the flow repeats at 8 threads. It was paused after its route
+and then stopped, since two detailed routes (27 GB each) do not fit the machine's 47 GB at once; clean-2
+waited 26 minutes at its route stage for clean-1's to end. clean-2 took 213 minutes, 86 of them in
+detailed route (26 of those paused) and 47 in the repair stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3 (signoff-6)
+     - route-4 (signoff-7)
+   * - Port registers from their mean, own report at SS: grt / final
+     - -30.6 to +52.1 / -23.5 to +52.6 ps
+     - -17.8 to +21.2 / -33.8 to +28.7 ps
+   * - Sign-off port skew at SS / FF
+     - 48.7 / 33.5 ps
+     - 41.1 / 24.4 ps
+   * - Mean insertion at SS, own report
+     - 442.0 ps
+     - 441.9 ps
+   * - Setup at SS, 1.136 ns / 1.092 ns (grt)
+     - +38.8 / +12.4 ps
+     - +45.7 / +19.3 ps
+   * - Setup at SS, sign-off, 1.136 / 1.092 ns
+     - +40.5 / +14.1 ps
+     - +45.1 / +18.7 ps
+   * - Hold at FF / TT / SS, sign-off
+     - +5.5 / +8.8 / +17.2 ps
+     - +5.5 / +8.9 / +9.2 ps
+   * - Hold buffers at grt / repair stage
+     - 770 / 12
+     - 830 / 12
+   * - Clock-pin slew at TT
+     - 45.0 ps
+     - 42.3 ps
+   * - IR drop VDD / VSS at 1.136 ns
+     - 0.91% / 1.78%
+     - 0.91% / 1.78%
+   * - Placed cells, cell area
+     - 51,946, 7,644 um2
+     - 51,936, 7,642 um2
+
+Global route had no overflow. Detailed routing ended with no violation; the repair stage (eco-3) added
+12 hold buffers and 3 other cells, hit DRT-1231 on one pin and routed the 77 nets beside the changed cells
+again, and left +5.1 ps of hold at FF in the flow's extraction. The 915 MHz round (eco915-2) read +19.3 ps
+of setup at 1.092 ns and +5.1 ps of hold at FF before repair, changed nothing and only extracted.
+
+    SIGNOFF PASS ifu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ifu_eco915: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    port_skew/func/SS/clk pass 0.041138 ns (at most 0.0568), u_lm.column[0].u_column.internal_pair[1]_reg/CLK at 0.4754, mean 0.4343; 0 of 993 port registers over
+    hold/func/FF pass 0.005456 ns (at least 0), u_lm.load0_row[1]_reg/QN to u_lm.bank[15].u_bank.u_ram/addr_in[1]
+    setup/func/SS pass 0.018682 ns (at least 0), dp_ld0_addr[0] to u_lm.u_ld0.second_mask[2]_reg/D   (1.092 ns)
+
+Own checks in the same run: reset_xcheck and bench_entries pass; scan shift passes through all 8 chains
+on both databases; SLVT is 0.39% (200 of 51,936); idle power is 5.7% at 1.136 ns (1.082 against 19.100 mW)
+and 5.7% at 1.092 ns (1.123 against 19.868 mW), estimates on the typical-only SRAM model; the ECO extent
+is 0 of 51,954 instances with all 8,509 frozen cells in place; the routed pins match the pin file and the
+integration notes' tables. The clock tree report passes the 450 ps of insertion and fails the port
+spread at -33.8 ps against 30 ps, so ``make signoff`` ends with ``failed: checks eco915``. The earliest
+port registers are the register file's issue and retire registers (``dp_issue_*``, ``u_drf.retire_*``,
+``u_drf.u_read*.index_held``) on the ungated root: 17.8 ps before the mean at global route and 34.1 ps
+after extraction. The tree stage balances on placement estimates, which put clock wire about 1.3 times
+over the extraction (issue analysis of route-2), so the wire-heavy branches come earlier once extracted.
+This is the third routed tree to miss the 30 ps (route-2, route-3, route-4); it stays in
+``signoff/pending`` with this figure. A fix would balance on extracted clock wires, in the repair stage
+on the routed database, and is not made.
+
+release-2: ``signoff run ... --release`` on both configurations in clean-2's checkout, with its new
+``runs/signoff.csv``, nothing pending in sign-off's terms::
+
+    SIGNOFF PASS ifu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ifu_eco915: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+What went unchecked: DRC ran on 88 of the die's 437 windows, as sign-off draws them. The hand-off views
+of both databases were written (``make handoff``, ``make handoff-eco915``) and checked only for presence.

@@ -8,65 +8,77 @@ ports and one store port from sixteen 256x64 SRAM banks. The block is built in A
 `ifu` (top module `sandgrouse_ifu`), for 880 MHz, and taken to 915 MHz by a timing ECO on the routed
 database.
 
-![Routed layout of route-3: banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
+![Routed layout of route-4: banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
 
 Placement density of the same database is in `runs/density.png`.
 
-**Status.** The 880 MHz database (route-3) passes every sign-off check: SIGNOFF PASS at 1.136 ns with 28 checks (signoff-6). The 915 MHz database
-(eco915-1) passes every sign-off check at 1.092 ns, with 29 checks (signoff915-2). Its timing round found nothing to repair and touched no instance, because the flow repairs every stage at 1.092 ns already. Open are the plan's 30 ps spread of clock arrival at the port registers,
-which route-3 misses at +52.6 ps (the store queue's registers on split clock leaves, review finding R18),
-while sign-off's own port skew bar is met at both clocks, and the scan enable's 65-buffer chain (see Release). The RTL was frozen at a428fc4 and changed once since, at
+**Status.** Release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder at commit 622e63c
+(run clean-2, 213 minutes on 8 threads) built the 880 MHz database route-4 and the 915 MHz database
+eco915-2 and signed both off:
+
+    SIGNOFF PASS ifu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record          (signoff-7, 1.136 ns)
+    SIGNOFF PASS ifu_eco915: 29 passed; not applicable: antenna, rebuilt, levels, faults, record    (signoff915-3, 1.092 ns)
+
+The 915 MHz round found nothing to repair and touched no instance, because the flow repairs every stage
+at 1.092 ns already. Every own check passes on both databases except one: the plan's 30 ps spread of
+clock arrival at the port registers, which route-4 misses at -33.8 ps (own report at SS without derates;
+sign-off's own port skew bar is met at both clocks, 41.1 ps against 56.8 and 54.6 ps). The make command
+therefore ends with that check named as failed. The RTL was frozen at a428fc4 and changed once since, at
 f1f17f2, for a failing test (a faulted thread's rewritten list was never read after the fault cleared).
-Release 1.0 is not tagged: it needs one `make signoff` from an empty build folder, about four hours from synthesis to both sign-offs, and that run has not been made. The figures here come from route-3 and eco915-1, whose stage hashes match commit 26f6eb1 (`make` finds nothing to rebuild), but that is not the same as a run from an empty folder. Runs and their records are in `runs/`, open items in
-`signoff/pending`.
+Runs and their records are in `runs/`, open items in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit named. route-3 was built by the flow of f62be7b (the
-stages' content hashes are those of that commit), and signed off as signoff-6 at f62be7b. The 915 MHz round eco915-1 was made and signed off (signoff915-2) at 26f6eb1. Power
-rests on the SRAMs' typical-only model, so it is an estimate.
+Figures are from run clean-2, a `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from an empty build
+folder on a clean checkout of 622e63c: route-4 and its sign-off signoff-7, and the 915 MHz round eco915-2
+and its sign-off signoff915-3. The commit tagged `v1.0` differs from 622e63c only in the README, `runs/`,
+`doc/` and the text of `signoff/pending`, none of which a stage reads, so its stage hashes are 622e63c's.
+Power rests on the SRAMs' typical-only model, so it is an estimate.
 
-| Target | Specification | 880 MHz database (route-3) | 915 MHz database (eco915-1) |
+| Target | Specification | 880 MHz database (route-4) | 915 MHz database (eco915-2) |
 |---|---|---|---|
-| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-6) | same RTL |
-| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-6) | same RTL |
-| Load rate | at least 1.99 a cycle | 2.000 (signoff-6) | same RTL |
-| Store rate | at least 0.995 a cycle | 1.000 (signoff-6) | same RTL |
-| Bench runs | all pass | 15 of 15 items (signoff-6) | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-6) | same RTL |
-| Coverage | 90% of lines and branches | 100%, 100% (signoff-6) | same RTL |
-| Size | about 50,000 cells (at most 100,000) | 37,705 logic cells, 51,946 placed with taps, tree and repair (signoff-6) | the same cells |
-| Setup | no negative slack | +40.5 ps at SS, +271.7 ps at FF, at 1.136 ns (signoff-6) | +14.1 ps at SS, +251.9 ps at FF, at 1.092 ns (signoff915-2) |
-| Hold | no negative slack | +5.5 ps at FF, +8.8 ps at TT, +17.2 ps at SS (signoff-6) | +5.5 ps at FF, +8.8 ps at TT, +17.2 ps at SS (signoff915-2) |
-| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-6) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-2) |
-| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-6) | pass (signoff915-2) |
-| Clock-pin slew | at most 60 ps at TT | 45.0 ps (signoff-6) | 45.0 ps (signoff915-2) |
-| Port register skew | sign-off: 5% of the period; plan: 30 ps | 48.7 ps against 56.8 (signoff-6); -23.5 to +52.6 ps against the plan's 30, open (scripts/clock_tree_report.py) | 48.7 ps against 54.6 (signoff915-2); the same tree |
-| Clock insertion | plan: 450 ps at SS (first 300 ps) | 442.0 ps mean at SS, no derate (scripts/clock_tree_report.py); 434 ps sign-off's mean with derates | the same tree |
-| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.33% (scripts/slvt_share.py) | 0.33% (scripts/slvt_share.py) |
-| Idle power | at most 15% of full load | 5.7% at 1.136 ns with a blocked descriptor in every slot (1.084 against 19.153 mW of standard-cell power; macros 2.3 mW of leakage in idle; estimate, scripts/idle_power.py) | 5.6% at 1.092 ns with a blocked descriptor in every slot (1.125 against 19.923 mW; estimate, scripts/idle_power.py) |
-| Static IR drop | within 2% per rail, fed from the bumps | 0.91% VDD, 1.78% VSS (signoff-6) | 0.93% VDD, 1.81% VSS (signoff915-2) |
-| Power on the workload | reported | 70.3 mW, 55.2 mW of it in the SRAMs (estimate, signoff-6) | 71.8 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-2) |
+| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-7) | same RTL |
+| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-7) | same RTL |
+| Load rate | at least 1.99 a cycle | 2.000 (signoff-7) | same RTL |
+| Store rate | at least 0.995 a cycle | 1.000 (signoff-7) | same RTL |
+| Bench runs | all pass | 15 of 15 items (signoff-7) | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-7) | same RTL |
+| Coverage | 90% of lines and branches | 100%, 100% (signoff-7) | same RTL |
+| Size | about 50,000 cells (at most 100,000) | 37,705 logic cells, 51,936 placed with taps, tree and repair (signoff-7) | the same cells |
+| Setup | no negative slack | +45.1 ps at SS, +285.5 ps at FF, at 1.136 ns (signoff-7) | +18.7 ps at SS, +265.7 ps at FF, at 1.092 ns (signoff915-3) |
+| Hold | no negative slack | +5.5 ps at FF, +8.9 ps at TT, +9.2 ps at SS (signoff-7) | +5.5 ps at FF, +8.9 ps at TT, +9.2 ps at SS (signoff915-3) |
+| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-7) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-3) |
+| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-7) | pass (signoff915-3) |
+| Clock-pin slew | at most 60 ps at TT | 42.3 ps (signoff-7) | 42.3 ps (signoff915-3) |
+| Port register skew | sign-off: 5% of the period; plan: 30 ps | 41.1 ps against 56.8 (signoff-7); -33.8 to +28.7 ps against the plan's 30, open (scripts/clock_tree_report.py) | 41.1 ps against 54.6 (signoff915-3); the same tree |
+| Clock insertion | plan: 450 ps at SS (first 300 ps) | 441.9 ps mean at SS, no derate (scripts/clock_tree_report.py); sign-off's mean 434 ps at SS and 261 ps at FF | the same tree |
+| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.39%, 200 of 51,936 cells (scripts/slvt_share.py) | 0.39% (scripts/slvt_share.py) |
+| Idle power | at most 15% of full load | 5.7% at 1.136 ns with a blocked descriptor in every slot (1.082 against 19.100 mW of standard-cell power; macros 2.3 mW of leakage in idle; estimate, scripts/idle_power.py) | 5.7% at 1.092 ns with a blocked descriptor in every slot (1.123 against 19.868 mW; estimate, scripts/idle_power.py) |
+| Static IR drop | within 2% per rail, fed from the bumps | 0.91% VDD, 1.78% VSS (signoff-7) | 0.93% VDD, 1.81% VSS (signoff915-3) |
+| Power on the workload | reported | 70.2 mW, 55.2 mW of it in the SRAMs (estimate, signoff-7) | 71.8 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-3) |
 | Scan shift | every chain | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) |
-| ECO extent | at most 4% of instances touched | | 0 of 51,964 instances touched, every flop, SRAM and clock gate in place (eco/check_eco.py); sign-off's frozen logic, clock tree, pins, pin order and outline unchanged (signoff915-2) |
-| Utilization | 54% at 1.2 to 1 | 54.0%, core 215.838 x 179.820 um, die 40,540 um2 (signoff-6) | same outline |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (signoff-6, f62be7b) | SIGNOFF PASS, 29 checks (signoff915-2, 26f6eb1) |
+| ECO extent | at most 4% of instances touched | | 0 of 51,954 instances touched, every flop, SRAM and clock gate in place (eco/check_eco.py); sign-off's frozen logic, clock tree, pins, pin order and outline unchanged (signoff915-3) |
+| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 57.0% placed (signoff-7) | same outline |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (signoff-7, clean-2 at 622e63c) | SIGNOFF PASS, 29 checks (signoff915-3, clean-2 at 622e63c) |
 
 ## Release
 
-Both configurations pass sign-off's release bars on these databases, at commit 54d78e0 with nothing
-pending in sign-off's terms:
+Release 1.0 is the tag `v1.0`, on the records of run clean-2 (above). With sign-off's release bars, on
+the same databases and nothing pending in sign-off's terms (the one row of `signoff/pending` is an own
+check, which sign-off does not read), run release-2:
 
     SIGNOFF PASS ifu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ifu_eco915: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Closed: function, coverage and mutants, setup, hold, slew and clock-pin slew, IR drop from the bumps, DRC,
-LVS and routing, equivalence, idle power at both clocks, and the ECO extent. Open: the plan's 30 ps spread
-of clock arrival at the port registers (+52.6 ps, R18 and R19 in *Sandgrouse-IFU design review*), and a
-scan enable that placement's slew repair strings through a chain of 65 buffers to the farthest flops
-(shift timing passes with 4.36 ns of setup slack at SS, but the tree is poor). Release 1.0 is not tagged
-yet, because a tag needs the `make signoff` run from an empty build folder that the table cites, and that
-run (about four hours) has not been made.
+LVS and routing, equivalence, idle power at both clocks, the ECO extent, and the plan's 450 ps of clock
+insertion. Open: the plan's 30 ps spread of clock arrival at the port registers, -33.8 to +28.7 ps on
+route-4 after three trees (route-2 -42.4 to +37.2 ps, route-3 -23.5 to +52.6 ps); the earliest are the
+register file's issue and retire registers on the ungated root, which the extraction puts about 16 ps
+earlier against the mean than the estimate that the tree stage balances on (see *Runs*, route-4). Also
+open: a scan enable that placement's slew repair strings through a chain of 65 buffers to the farthest
+flops (shift timing passes with 4.36 ns of setup slack at SS, but the tree is poor). DRC ran on 88 of the
+die's 437 windows, as sign-off draws them.
 
 ## Layout of the repository
 
