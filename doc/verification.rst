@@ -593,7 +593,8 @@ Misses and limits
   only by the probe build, and the ones in ``ifu_unit_gate.v`` and ``thr_top.v`` by nothing.
 * Sign-off set aside one mutant by its own rule and without a proof, the scan enable of a clock gate.
 * Sign-off's gate-level check was not part of the run with the fix, nor at commit d4f87b2.
-* CI and make run neither ``tb/run_case_bad.sh`` nor ``tb/run_probes_bad.sh``.
+* CI runs both ``tb/run_case_bad.sh`` and ``tb/run_probes_bad.sh``, after the probe runs. ``make signoff`` runs
+  neither.
 * ``scripts/bench_entries.sh`` is an own script outside sign-off's bench check, which runs the block as
   built.
 * Bundles presented in a redirect cycle are checked for program order but not counted.
