@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/report_tree.tcl
+source flow/hold_margins.tcl
 read_db $::env(BUILD_DIR)/place.odb
 read_constraints
 set_repair_cells
@@ -467,27 +468,6 @@ foreach entry $macro_clocks {
 # group that a round took past the target gives pads back, and the rounds end when every group lies
 # within half a pad of the target. This runs after the SRAM clock buffers, whose load it then sees.
 estimate_parasitics -placement
-proc tree_group {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] \
-          && ![string match clk_pad* [$inst getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
 proc group_means {} {
   set arrivals [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -720,6 +700,12 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Scan chains in clock order
+# The chains from global placement follow position alone, so neighbours mostly sit behind different
+# gates or roots, and hold repair would pad nearly every shift path.
+source flow/scan_order.tcl
+detailed_placement
+
 # Port budgets count from the mean clock arrival at the registers, which exists only now: the
 # constraints are read again with the tree built.
 set ::clock_tree_built 1
@@ -733,8 +719,7 @@ report_clock_tree cts_pretiming
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold cts
 detailed_placement
 check_placement -verbose
 global_connect
@@ -746,6 +731,7 @@ estimate_parasitics -placement
 report_clock_tree cts
 report_typical_clock_slew cts
 report_periods cts
+report_scan_enable cts
 set ::period_ps 1136
 read_sdc $::env(FUNC_SDC)
 report_corners cts

@@ -8,6 +8,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 
 # A buffer at every port, so that no port meets logic directly
 buffer_ports
+source flow/scan_enable.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -23,6 +24,7 @@ check_supplies
 source flow/report.tcl
 estimate_parasitics -placement
 report_periods place
+report_scan_enable place
 report_design_area
 report_cell_usage -file $::env(BUILD_DIR)/reports/place_cells.rpt
 save_stage place

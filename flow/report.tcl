@@ -18,3 +18,60 @@ proc report_periods {stage} {
       $stage $period $worst $total $failing]
   }
 }
+
+# The scan enable tree from the port to every SE pin: depth and count of its buffers, its largest
+# fanout, and the latest arrival and worst slew at an SE pin. Both are the worst over the corners,
+# which is the slow corner.
+proc report_scan_enable {stage} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set nets [list [list $port_net 0]]
+  set buffers 0
+  set depth 0
+  set fanout 0
+  set pins {}
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr sinks
+      set inst [$iterm getInst]
+      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+      } else {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        set depth [expr {max($depth, $level)}]
+      }
+    }
+    set fanout [expr {max($fanout, $sinks)}]
+  }
+
+  # The functional constraints hold scan_en low, and the flow's own drop its setup paths. For the
+  # measurement scan_en is freed and timed from an input delay of its own.
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set first [lindex [$port_net getITerms] 0]
+  set start [get_pins "[[$first getInst] getName]/[[$first getMTerm] getName]"]
+  set origin [expr {max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
+  set latest 0
+  set slew 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $origin, [get_property $pin arrival_max_fall] - $origin)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {![string is double -strict $latest] || $latest > 1e6} {
+    error "scan: $stage: scan_en has no arrival at its SE pins"
+  }
+  set_false_path -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+
+  puts [format "scan: %s: scan_en reaches %d pins through %d buffers, at most %d deep, largest fanout %d, latest arrival %.0f ps after the port, worst slew %.1f ps" \
+    $stage [llength $pins] $buffers $depth $fanout $latest $slew]
+}

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/report_tree.tcl
+source flow/hold_margins.tcl
 set step $::env(ROUTE_STEP)
 read_db $::env(BUILD_DIR)/[dict get {global cts detailed grt} $step].odb
 set ::clock_tree_built 1
@@ -26,8 +27,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_hold grt
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
 
@@ -43,6 +43,7 @@ if {$step eq "global"} {
   report_clock_tree grt
   report_typical_clock_slew grt
   report_periods grt
+  report_scan_enable grt
   set ::period_ps 1136
   read_sdc $::env(FUNC_SDC)
   report_corners grt

@@ -68,14 +68,27 @@ SETUP_MARGIN_PS := 20
 REPAIR_PERIOD_PS := 1092
 REPORT_PERIODS_PS := 1136 1092
 
+# Scan enable tree over a grid of columns by rows, with leaves of at most this many SE pins. The
+# root buffer's cell also serves the port buffer and the column buffers, which drive long wires.
+SCAN_ENABLE_REGIONS := 6 5
+SCAN_ENABLE_FANOUT := 28
+SCAN_ENABLE_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+SCAN_ENABLE_REGION_BUFFER := BUFx8_ASAP7_75t_L
+SCAN_ENABLE_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+
 # clock tree: LVT buffers, unit gates this far east of the banks, hold repaired with a margin
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_GATE_CELL := ICGx4_ASAP7_75t_L
 CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
 UNIT_GATE_OFFSET := 3
-HOLD_MARGIN_PS := 15
+# Hold repair: the functional constraints' hold uncertainty and, over it, a margin for each path class
+# that covers how far global route's estimate missed extraction on route-4 (the plan, Hold repair).
+HOLD_UNCERTAINTY_PS := 8
+HOLD_MARGINS_PS := same_leaf 4 same_group 5 cross_group 17 sram_input 19 port 15
 HOLD_BUFFER_PERCENT := 40
+HOLD_CELL := HB4xp67_ASAP7_75t_R
+HOLD_CELL_SETUP_PS := 100
 # Leaf clusters of at most 16 sinks within 30 um, so that each leaf buffer stands among its sinks.
 CTS_CLUSTER_SIZE := 16
 CTS_CLUSTER_DIAMETER := 30
