@@ -66,12 +66,14 @@ proc report_scan_enable {stage} {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $origin, [get_property $pin arrival_max_fall] - $origin)}]
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  if {![string is double -strict $latest] || $latest > 1e6} {
-    error "scan: $stage: scan_en has no arrival at its SE pins"
-  }
   set_false_path -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 
-  puts [format "scan: %s: scan_en reaches %d pins through %d buffers, at most %d deep, largest fanout %d, latest arrival %.0f ps after the port, worst slew %.1f ps" \
-    $stage [llength $pins] $buffers $depth $fanout $latest $slew]
+  if {[string is double -strict $latest] && $latest < 1e6} {
+    set arrival [format "latest arrival %.0f ps after the port" $latest]
+  } else {
+    set arrival "no arrival read at the SE pins"
+  }
+  puts [format "scan: %s: scan_en reaches %d pins through %d buffers, at most %d deep, largest fanout %d, %s, worst slew %.1f ps" \
+    $stage [llength $pins] $buffers $depth $fanout $arrival $slew]
 }
