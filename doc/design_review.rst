@@ -255,6 +255,35 @@ before the change is cts-3.
      - None needed in the tree. The global route stage's hold repair at both corners closes it (+25.5 ps
        at SS, +14.1 ps at FF), and every later repair keeps hold at SS.
      - hold at both corners in the global route stage, sign-off hold at SS
+   * - R21
+     - Release 1.0 carries 7,958 hold buffers, 15.3% of its placed cells, and 5,395 of them sit on shift
+       paths. The chains were stitched by position after global placement, so of 8,437 neighbouring pairs
+       3,447 crossed between gates or roots and carried 4,864 buffers, while the 2,369 pairs on one leaf
+       carried 11. The tree stage repaired every class with the 15 ps margin that only paths between
+       groups need.
+     - medium
+     - The chains are stitched again in clock order after the tree (plan, Scan), and hold margins are
+       given by path class from the estimate's measured error (plan, Hold repair). In cts-9 the tree
+       stage needed 2,032 buffers instead of 7,116 with the old margin.
+     - ``scan:`` lines of the clock tree stage, ``make hold-census``, own scan shift check
+   * - R22
+     - With the chains in order, the buffers left are on functional paths. With its hold buffers taken out
+       again, cts-10 has 323 endpoints from input ports that miss hold, 163 of them by more than 40 ps (``fab_chan_ready[12]`` to
+       ``u_thr.chan_ready[12]_reg`` by 92.7 ps at SS). The port's reference clock path takes the early
+       derate and the capture clock the late one, with no common path credited, which is about 45 ps at
+       SS. The SRAM inputs add 197 endpoints and the paths across groups 122.
+     - low
+     - Hold repair takes the kit's HB4xp67 delay cell in a first pass, which does the work of two or three
+       BUFx2 (plan, Hold repair). The tree stage then needed 1,103 cells instead of 2,026 (cts-11).
+     - hold at both corners in the flow's stages and at sign-off, ``make hold-census``
+   * - R23
+     - The delay cell's delay at SS is more than hold repair's setup guard allows for. In grt-11 the global
+       route stage's hold repair took setup at 1.092 ns from +20.2 to -11.9 ps on the store data registers
+       of bank 0 (``dp_st_valid`` to ``u_lm.bank[0].u_bank.wdata[29]_reg``, with ``hold9587`` at 109 ps).
+     - medium
+     - The delay cell pass keeps 100 ps more setup margin, and a second pass with BUFx2 mends whatever it
+       leaves. grt-12 kept +20.1 ps at 1.092 ns and +56.5 ps at 1.136 ns.
+     - setup lines of the global route stage, sign-off setup at both clocks
 
 Cases that held in this review, on the same database: the column gates' enables still meet their gating
 checks at 1.092 ns (setup 245.3 to 400.9 ps at SS, hold 134.7 to 190.1 ps at FF), because the ten pads

@@ -353,10 +353,111 @@ Scan
 ====
 
 Full scan uses 8 chains on the west edge (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``). Every flop is
-swapped for its scan twin after synthesis, and the chains are stitched by location after global placement
-and balanced to within one flop. ASAP7 scan flops have only QN, so each chain inverts. The test enable of
-every clock gate is ``scan_en``. The scan ports stand in the RTL with the outputs tied low, and are listed
-as inserted for sign-off.
+swapped for its scan twin after synthesis. The chains are first stitched by location after global
+placement and balanced to within one flop, which is what the floorplan check in CI reads. ASAP7 scan flops
+have only QN, so each chain inverts. The test enable of every clock gate is ``scan_en``. The scan ports
+stand in the RTL with the outputs tied low, and are listed as inserted for sign-off.
+
+Once the clock tree is built, the chains are stitched again in clock order. Chains ordered by position
+alone put most neighbours behind different gates or roots, so nearly every shift path needed hold
+buffers (5,395 of the 7,958 in release 1.0). Now the flops behind one clock gate follow each other leaf by
+leaf, and by position within a leaf. The few ungated registers are taken leaf by leaf, since their leaves
+lie across the core. The blocks are cut into eight bands of equal flop count from north to south, and each
+chain runs east along the upper half of its band and back west along the lower half, so that both ends
+stay near its pins. In cts-9 this left 7,656 neighbouring pairs on one leaf, 727 on different leaves behind
+one gate and 54 across gates or roots. Hold at a crossing is repaired there, at the SI pin, like any other
+endpoint. We use no lockup latch, because the capture clock at a crossing is at most 47 ps later than the
+launch clock at SS, far less than half the shift period.
+
+``scan_en`` is distributed by a tree of our own, built in the placement stage right after the port
+buffers. Synthesis buffers the net for fanout into a chain 66 buffers deep. That chain is removed, and the
+SE pins are grouped into a grid of 6 columns by 5 regions, with leaves of at most 28 pins that lie
+together. The port buffer (BUFx12) drives a root at the middle of the pins, the root drives one buffer per
+column, each column buffer drives its regions, and each region drives its leaves. The tree is 5 buffers
+deep with the port buffer, has 372 buffers and a fanout of at most 36. Its latest arrival at an SE pin
+is 434 ps after the port at SS in place-2. ``scan_en`` is constant in both sign-off modes, so this arrival
+is not a timing check. It matters only for the shift-to-capture turnaround on the tester, which has
+the whole 10 ns shift period. Each stage of the flow prints the tree's depth, arrival and worst slew.
+
+Hold repair
+===========
+
+Hold is repaired in the clock tree stage on placement estimates and in the global route stage on
+estimated routes. A final pass on the routed database works on extracted parasitics. The first two need a
+margin over the 8 ps uncertainty wherever the estimate may be optimistic. How much depends on the path.
+Two flops on one leaf share the whole clock path, so an error in the clock wire cancels. Between groups
+the clock paths part at the trunk, and the estimate for the clock wire, about 1.3 times the extraction,
+then shifts their arrivals against each other.
+
+We measured this on route-4 (release 1.0). For every hold endpoint at FF the slack on global route's
+estimate was compared with the slack on sign-off's extraction of the final database, leaving out the
+1,859 endpoints behind the 15 cells that the routed repair added. The table gives the error (estimate
+minus extraction, positive where the estimate is optimistic) for the endpoints within 30 ps of failing at
+global route, where a margin counts. The margin for a class is its 99th percentile, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Endpoints
+     - Error, 99th percentile (ps)
+     - 99.9th percentile (ps)
+     - Worst (ps)
+     - Margin (ps)
+   * - launch and capture on one leaf
+     - 2,210
+     - 2.2
+     - 3.4
+     - 4.2
+     - 3
+   * - different leaves behind one gate or root
+     - 2,379
+     - 3.4
+     - 4.5
+     - 4.7
+     - 4
+   * - across gates or roots
+     - 3,509
+     - 10.4
+     - 16.1
+     - 19.2
+     - 11
+   * - SRAM inputs
+     - 325
+     - 15.9
+     - 18.7
+     - 18.7
+     - 16
+   * - from input ports
+     - 254
+     - 14.3
+     - 15.0
+     - 15.0
+     - 15
+
+Across gates most of the error is clock skew (14.8 ps at the 99.9th percentile), as expected. The
+99.9th percentile would give 17 ps across gates and 19 ps at the SRAM inputs, but about 5,300 paths
+across groups lie between 15 and 19 ps of slack before repair, and with those margins the tree stage
+needed 2,539 cells for 2,313 endpoints (cts-13) against 1,522 for 1,119 at 15 ps (cts-12). The last
+percent of the error is left to the repair on the routed database, which works on extraction. Each repair
+gives an endpoint the margin of the worst class among its near-critical paths, as hold uncertainty on
+the capture flop's clock pin, and takes it off once the repair is done. Release 1.0 used 15 ps for every
+endpoint. The measurement is ``make hold-error`` (``scripts/hold_error.tcl``).
+
+The input ports cost the most buffers that remain. Their budget counts from the mean clock arrival, but the
+port's reference clock path gets the early derate and the capture clock the late one, with no common
+path to credit, so each input register needs about 45 ps at SS and 28 ps at FF beyond its own data path.
+
+Hold repair uses the kit's delay cell ``HB4xp67_ASAP7_75t_R`` in a first pass and ``BUFx2`` in a second
+pass for whatever is left. The cell delays 38 ps at FF and 75 ps at SS into 0.72 fF for 0.102 um2, where
+BUFx2 delays 17 ps and 32 ps into 2.88 fF for 0.073 um2, so one delay cell stands in for two or three
+buffers. The platform bars it with every fractional drive, because some of those cells lack pin access.
+Its pins are M1 shapes like BUFx2's in a cell 7 sites wide, and the router's pin access analysis on
+grt-11, with 1,401 of them placed, found an access point for every pin (``#stdCellPinNoAp = 0``). The cell
+is freed only inside hold repair, so that no other repair buffers a net with it. The repair's own setup
+guard does not allow for the cell's full delay at SS. With the flow's 20 ps of setup margin, the delay
+cells of the global route stage's repair took setup at 1.092 ns from +20.2 to -11.9 ps (grt-11). The first
+pass therefore keeps 100 ps more setup margin, which left +20.1 ps in grt-12.
 
 Power grid and IR drop
 ======================

@@ -83,9 +83,9 @@ CTS_GATE_CELL := ICGx4_ASAP7_75t_L
 CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
 UNIT_GATE_OFFSET := 3
 # Hold repair: the functional constraints' hold uncertainty and, over it, a margin for each path class
-# that covers how far global route's estimate missed extraction on route-4 (the plan, Hold repair).
+# that covers 99% of how far global route's estimate missed extraction on route-4 (the plan, Hold repair).
 HOLD_UNCERTAINTY_PS := 8
-HOLD_MARGINS_PS := same_leaf 4 same_group 5 cross_group 17 sram_input 19 port 15
+HOLD_MARGINS_PS := same_leaf 3 same_group 4 cross_group 11 sram_input 16 port 15
 HOLD_BUFFER_PERCENT := 40
 HOLD_CELL := HB4xp67_ASAP7_75t_R
 HOLD_CELL_SETUP_PS := 100
