@@ -208,6 +208,61 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - 0
      - 7,642
      - `cts-8 to release-2`_
+   * - grt-9
+     - working tree before 96a9082 (on route-4's placement)
+     - global route
+     - 1.136
+     - +0.046
+     - 0
+     - +0.009 (FF)
+     - 0
+     - not run
+     - 7,403
+     - `cts-9 to release-3`_
+   * - grt-10
+     - working tree before 96a9082 (on route-4's placement)
+     - global route
+     - 1.136
+     - +0.047
+     - 0
+     - +0.011 (FF)
+     - 0
+     - not run
+     - 7,414
+     - `cts-9 to release-3`_
+   * - grt-11
+     - working tree before 96a9082 (on route-4's placement)
+     - global route
+     - 1.136
+     - +0.015 (-0.012 at 1.092 ns)
+     - 0
+     - +0.012 (FF)
+     - 0
+     - not run
+     - 7,353
+     - `cts-9 to release-3`_
+   * - grt-12
+     - working tree before 96a9082 (from route-4's global placement)
+     - global route, stopped at its scan enable report
+     - 1.136
+     - +0.057
+     - 0
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - `cts-9 to release-3`_
+   * - cts-13
+     - ac352a9 (from route-4's global placement)
+     - clock tree, stopped
+     - 1.136
+     - +0.046
+     - 0
+     - +0.013 (FF)
+     - n/a
+     - n/a
+     - not recorded
+     - `cts-9 to release-3`_
 
 synth-16 and synth-20
 =====================

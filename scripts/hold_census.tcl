@@ -25,7 +25,8 @@ proc is_hold {inst} {
 }
 
 proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
 # the class of a pin that a hold buffer drives
