@@ -1,4 +1,5 @@
 # Hold buffers, scan chains and size of the database in HOLD_DB.
+source flow/hold_margins.tcl
 set path $::env(HOLD_DB)
 if {![file readable $path]} {
   error "census: cannot read $path"
@@ -227,23 +228,6 @@ if {[dict size $mixes]} {
 }
 
 # Scan chains
-proc tree_group {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] \
-          && ![string match clk_pad* [$inst getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 proc clock_leaf {flop} {
   set net [[$flop findITerm CLK] getNet]
   if {$net eq "NULL"} {

@@ -3,6 +3,7 @@
 set step $::env(HOLD_STEP)
 set folder $::env(HOLD_DIR)
 file mkdir $folder
+source flow/hold_margins.tcl
 
 proc ps {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
@@ -25,23 +26,6 @@ proc clock_leaf {iterm} {
   }
   set driver [driver_of $net]
   return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-}
-
-proc tree_group {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] \
-          && ![string match clk_pad* [$inst getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
 }
 
 # the kind of a hold endpoint, or "" for a check that is not one (clock gate enables)
