@@ -29,7 +29,7 @@ $(ECO915_DIR)/stamps/eco915-$(ECO915_HASH): | $(STAMPS)/gds-$(GDS_HASH)
 	@echo "== eco915 (logs in $(ECO915_DIR)/logs)"
 	@start=$$(date +%s); BUILD_DIR=$(ECO915_DIR) ECO_START_DB=$(BUILD_DIR)/final.odb \
 	  ECO_SLOW_SPEF=$(ECO915_SPEF)/SS.spef ECO_FAST_SPEF=$(ECO915_SPEF)/FF.spef \
-	  bash eco/eco915.sh 2>&1 | tee $(ECO915_DIR)/logs/eco915.log; \
+	  bash eco/eco915.sh 2>&1 | tee $(ECO915_DIR)/logs/eco915.log || exit 1; \
 	  echo "== eco915 took $$(( $$(date +%s) - start )) s"
 	$(call stream_gds,$(ECO915_DIR))
 	@touch $@

@@ -16,6 +16,18 @@ foreach inst [$block getInsts] {
 }
 puts "final: $fillers filler cells placed"
 
+# Nets named like an instance
+# A Verilog netlist cannot declare a net and an instance of one name, which the scan enable tree's
+# buffers and their nets share, so each such net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 save_stage final
 write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
