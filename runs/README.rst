@@ -263,6 +263,17 @@ cell area without fill. Each run with a record has a file of its own in this fol
      - n/a
      - not recorded
      - `cts-9 to release-3`_
+   * - route-5
+     - ae4b4bb, final stage and after at c9fc82f (run clean-3, empty build folder)
+     - detailed route, repair, fill, GDS; 915 MHz round failed
+     - 1.136
+     - +0.045 (sign-off)
+     - 0
+     - +0.003 (FF, sign-off)
+     - 0
+     - 0
+     - 7,082
+     - `cts-9 to release-3`_
 
 synth-16 and synth-20
 =====================
@@ -1006,3 +1017,102 @@ release-2: ``signoff run ... --release`` on both configurations in clean-2's che
 
 What went unchecked: DRC ran on 88 of the die's 437 windows, as sign-off draws them. The hand-off views
 of both databases were written (``make handoff``, ``make handoff-eco915``) and checked only for presence.
+
+cts-9 to release-3
+==================
+
+Release 1.1 rebuilds the block with the same RTL, outline and limits, to recover the hold buffers of
+release 1.0 at their cause. The changes were judged at global route in scratch build folders from
+route-4's placement (cts-9 to grt-12, cts-13), then built with everything else by one ``make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8`` from an empty build folder on a clean checkout of ae4b4bb (run
+clean-3).
+
+Cause, as read on route-4's databases with ``make hold-census``: of 7,958 hold buffers, 5,395 end on SI
+pins. The chains from global placement follow position alone, so 3,447 of 8,437 neighbouring pairs cross
+between gates or roots and carry 4,864 buffers, 2,621 pairs on different leaves of one gate carry 1,022,
+and the 2,369 pairs on one leaf carry 11. Every endpoint was repaired with 15 ps of margin over the 8 ps
+uncertainty, a margin set for clock paths that part at the trunk.
+
+Fixes, each judged at global route first:
+
+- Chains in clock order after the tree (``flow/scan_order.tcl``, cts-9). Alone, with the old 15 ps
+  margin, the tree stage's hold buffers fell from 7,116 to 2,032; neighbours on one leaf rose to 7,656,
+  across groups fell to 54 (``scan: neighbours ... before, ... after`` in the tree stage's log).
+- Margins by path class (``flow/hold_margins.tcl``) from route-4's estimate against extraction
+  (``make hold-error``, table in the plan). With the first class margins and BUFx2 (cts-10, grt-10) the
+  tree stage still needed 2,026 buffers. Read with its hold buffers taken out, cts-10 had 323 failing
+  endpoints from input ports (163 by more than 40 ps), 197 at SRAM inputs and 122 across groups, so the
+  remaining buffers are functional hold, mostly from the port reference's derate (R22).
+- The HB4xp67 delay cell for hold repair (cts-11, grt-11): 1,103 cells at the tree stage in place of
+  2,026 BUFx2, and 298 at global route, with every pin accessible in the router's pin access analysis on
+  grt-11. Its delay defeated hold repair's setup guard: setup at 1.092 ns went from +20.2 to -11.9 ps in
+  the global route stage's last repair (R23). A first pass with 100 ps more setup margin and a BUFx2
+  pass after it kept +20.1 ps (grt-12).
+- The scan enable tree (``flow/scan_enable.tcl``, place-2 under grt-12): 776 synthesis buffers 66 deep
+  replaced by 372 buffers 5 deep.
+- Margins at the 99.9th percentile (cts-13: 17 ps across groups, 19 ps at SRAM inputs) took the tree
+  stage to 2,539 cells for 2,313 endpoints, because about 5,300 paths across groups lie between 15 and
+  19 ps before repair. The release takes the 99th percentile (11 and 16 ps) and leaves the last percent
+  to the repair on the routed database. cts-13 was the first start of the release run, stopped at
+  global route.
+
+Run clean-3: ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` from an empty build folder on a clean
+checkout of ae4b4bb. The tree stage added 1,365 hold cells and global route 103 (grt-14: setup +55.6 ps
+at 1.136 ns, +20.3 ps at 1.092 ns, hold +10.7 ps at FF, no overflow). The repair stage on the routed
+database added 8 cells and needed four routing attempts (DRT-1231 on three scan pins of flops beside
+changed cells). Sign-off then failed on the netlist: the scan enable tree names each net after its own
+buffer, which a Verilog netlist cannot hold (``Cannot add cell \scan_en_column_0 because a signal with the
+same name was already created``), and 371 nets had no parasitics. The final stage now renames such nets
+(c9fc82f), and ``make signoff`` was run again in the same folder, which rebuilt the final stage, GDS and
+everything after it:
+
+    SIGNOFF PASS ifu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (signoff-8)
+
+The 915 MHz round failed in its setup repair (RSZ-0074 on net ``_00906_``), so release 1.1 has no 915 MHz
+database and no ``--release`` run; it is not tagged. Own checks on route-5: scan shift passes through all
+8 chains, SLVT 0.27%, idle 6.8% at 1.136 ns (1.289 against 18.877 mW, estimate), the clock tree report
+passes the port spread (25.8 ps against 30) and fails the mean insertion (504.7 ps against 450, route-4
+441.9 ps, cause not read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4 (release 1.0, signoff-7)
+     - route-5 (clean-3, signoff-8)
+   * - Hold buffers in the final database
+     - 7,958 BUFx2
+     - 1,474 (1,463 HB4xp67, 11 BUFx2)
+   * - Hold buffers by end pin: SI / D / SRAM / repair or port buffer / other / mixed
+     - 5,395 / 279 / 162 / 776 / 727 / 619
+     - 108 / 290 / 0 / 224 / 813 / 39
+   * - Chain neighbours on one leaf / one gate / across groups
+     - 2,369 / 2,621 / 3,447
+     - 7,656 / 727 / 54
+   * - Scan enable depth, latest arrival at SS after the port
+     - 66, 2,773 ps (at placement)
+     - 5, 417 ps (global route)
+   * - Placed cells, cell area, wire length
+     - 51,936, 7,641.8 um2, 500,533 um
+     - 45,178, 7,082.0 um2, 489,524 um
+   * - Standard-cell power on the workload at 1.136 ns (sign-off, estimate)
+     - 14.96 mW (70.21 total)
+     - 14.81 mW (70.05 total)
+   * - Idle at 1.136 ns (own check, estimate)
+     - 5.7% (1.082 against 19.100 mW)
+     - 6.8% (1.289 against 18.877 mW)
+   * - Setup at SS, 1.136 ns; at 1.092 ns
+     - +45.1 ps; +18.7 ps
+     - +44.9 ps; no 915 MHz database
+   * - Hold at FF / TT / SS
+     - +5.5 / +8.9 / +9.2 ps
+     - +2.5 / +3.7 / +3.8 ps
+   * - Port register spread (own), sign-off port skew
+     - -33.8 to +28.7 ps, 41.1 ps
+     - within 25.8 ps, 28.4 ps
+   * - IR drop, worst rail
+     - 1.78%
+     - 1.78%
+
+Not run or not done: the 915 MHz round, ``--release`` on either database, the hand-off views of a 915 MHz
+database, the idle check at 1.092 ns, and a reading of why the mean insertion rose.

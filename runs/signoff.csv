@@ -15,18 +15,18 @@ ifu,bench_store_rate,1
 ifu,bench_window_cycles,2400
 ifu,bench_workload_end_ns,6500.76
 ifu,bench_workload_start_ns,3774.36
-ifu,cell_area_um2,7641.76
+ifu,cell_area_um2,7082.05
 ifu,core_area_um2,38812
 ifu,die_area_um2,40539.9
 ifu,excepted_endpoints,0
 ifu,exceptions,2
-ifu,hold_slack_ns,0.005456
+ifu,hold_slack_ns,0.002545
 ifu,period_ns,1.136
-ifu,power_mw,70.208
-ifu,setup_slack_ns,0.045082
+ifu,power_mw,70.0542
+ifu,setup_slack_ns,0.04485
 ifu,synth_cells,41954
 ifu,timed_endpoints,38308
-ifu,wire_length_um,500533
+ifu,wire_length_um,489524
 ifu_eco915,bench_cycles,6569
 ifu_eco915,bench_decode_receiver_filled,19
 ifu_eco915,bench_desc_rate,0.5

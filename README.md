@@ -8,24 +8,23 @@ ports and one store port from sixteen 256x64 SRAM banks. The block is built in A
 `ifu` (top module `sandgrouse_ifu`), for 880 MHz, and taken to 915 MHz by a timing ECO on the routed
 database.
 
-![Routed layout of route-4: banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
+![Routed layout of route-5 (release 1.1 rebuild): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
 
 Placement density of the same database is in `runs/density.png`.
 
-**Status.** Release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder at commit 622e63c
-(run clean-2, 213 minutes on 8 threads) built the 880 MHz database route-4 and the 915 MHz database
-eco915-2 and signed both off:
+**Status.** Release 1.0 (commit 6bd8fdc, built at 622e63c by run clean-2) is the signed-off release, and
+the targets table below is its own. Release 1.1 (same RTL, outline and limits; scan chains restitched in
+clock order after the tree, hold margins by path class, the HB4xp67 delay cell for hold repair, a designed
+scan enable tree) was rebuilt by run clean-3 from an empty build folder at ae4b4bb, with the final stage
+and after rebuilt at c9fc82f. Its 880 MHz database route-5 passes sign-off (signoff-8: SIGNOFF PASS ifu,
+28 passed) with 1,474 hold cells against 7,958, 45,178 placed cells against 51,936, and setup +44.9 ps and
+hold +2.5 ps at FF. Its 915 MHz round failed in setup repair (RSZ-0074), so 1.1 is not released or tagged.
+Open items, with figures, are in `signoff/pending` and in `runs/` (record *cts-9 to release-3*).
 
-    SIGNOFF PASS ifu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record          (signoff-7, 1.136 ns)
-    SIGNOFF PASS ifu_eco915: 29 passed; not applicable: antenna, rebuilt, levels, faults, record    (signoff915-3, 1.092 ns)
-
-The 915 MHz round found nothing to repair and touched no instance, because the flow repairs every stage
-at 1.092 ns already. Every own check passes on both databases except one: the plan's 30 ps spread of
-clock arrival at the port registers, which route-4 misses at -33.8 ps (own report at SS without derates;
-sign-off's own port skew bar is met at both clocks, 41.1 ps against 56.8 and 54.6 ps). The make command
-therefore ends with that check named as failed. The RTL was frozen at a428fc4 and changed once since, at
-f1f17f2, for a failing test (a faulted thread's rewritten list was never read after the fault cleared).
-Runs and their records are in `runs/`, open items in `signoff/pending`.
+| Release | Records at | Run built at | Run |
+|---|---|---|---|
+| 1.0 | 6bd8fdc (tag v1.0) | 622e63c | clean-2 |
+| 1.1 | not released | ae4b4bb (final stage on at c9fc82f) | clean-3 |
 
 ## Targets and results
 
