@@ -629,6 +629,111 @@ if {$leaf_pads} {
   estimate_parasitics -placement
   set means [group_means]
 }
+
+# A gate hung on a far branch
+# The tree builder clusters the gates below a root by position and by their own trees' delay, and it
+# can hang a gate that stands beside its root on a branch that runs far away and back. On route-5 the
+# return gate, 3 um from the activity root, was reached through a buffer 86 um to the north and came
+# 64 ps after every other group, and the balancing below padded the other 46 groups up to it (244
+# pads against route-4's 141, and 63 ps more mean insertion). While the latest group lies more than
+# half a pad after the next, its gate is moved to whichever branch point of its own parent tree (the
+# tree's root, or a tree buffer that drives gates or buffers) within LATE_GATE_RADIUS_UM makes the
+# latest group earliest, if that gains more than half a pad. Unit gates and the register root stay at
+# the trunk, where the balancing pads them at their outputs.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+proc branch_points {gate} {
+  set driver [clock_driver [[$gate findITerm CLK] getNet]]
+  while {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+    set driver [clock_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set points [list [$driver getInst]]
+  set nets [list [$driver getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set out [[clock_output $inst] getNet]
+      foreach sink [$out getITerms] {
+        set name [[$sink getInst] getName]
+        if {![$sink isOutputSignal] && ([string match clkbuf* $name]
+            || [string match ICG* [[[$sink getInst] getMaster] getName]])} {
+          lappend points $inst
+          lappend nets $out
+          break
+        }
+      }
+    }
+  }
+  return $points
+}
+proc latest_two {means} {
+  set sorted [lsort -real -decreasing -stride 2 -index 1 $means]
+  return [list [lindex $sorted 0] [lindex $sorted 1] [lindex $sorted 3]]
+}
+set late_radius [expr {round($::env(LATE_GATE_RADIUS_UM) * $dbu)}]
+for {set round 1} {$round <= 5} {incr round} {
+  lassign [latest_two $means] gate latest next
+  if {$latest - $next <= $pad_delay / 2 || ![string match ICG* [[$gate getMaster] getName]]
+      || $gate in $unit_gates} {
+    break
+  }
+  set clock_pin [$gate findITerm CLK]
+  set home [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] - gate_x gate_y
+  set best $home
+  set best_latest $latest
+  foreach point [branch_points $gate] {
+    set net [[clock_output $point] getNet]
+    lassign [[clock_output $point] getAvgXY] - x y
+    if {$net eq $home || abs($x - $gate_x) + abs($y - $gate_y) > $late_radius} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set trial [tcl::mathfunc::max {*}[dict values [group_means]]]
+    if {$trial < $best_latest} {
+      set best $net
+      set best_latest $trial
+    }
+    $clock_pin disconnect
+    $clock_pin connect $home
+  }
+  if {$best eq $home || $latest - $best_latest <= $pad_delay / 2} {
+    puts [format "cts: latest group %s at %.1f ps, %.1f ps after the next; no branch point within %s um gains half a pad" \
+      [$gate getName] $latest [expr {$latest - $next}] $::env(LATE_GATE_RADIUS_UM)]
+    break
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  set means [group_means]
+  puts [format "cts: latest group %s at %.1f ps, %.1f ps after the next, moved from %s to %s: latest group now %.1f ps" \
+    [$gate getName] $latest [expr {$latest - $next}] [[[clock_driver $home] getInst] getName] \
+    [[[clock_driver $best] getInst] getName] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set before [dict values $means]
 puts [format "cts: before balancing %d groups lie from %.1f to %.1f ps, target %.1f ps" [dict size $means] \

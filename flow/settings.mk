@@ -81,6 +81,9 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_GATE_CELL := ICGx4_ASAP7_75t_L
 CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
+# A gate that the tree builder hangs on a far branch moves to a branch point of its parent tree within
+# this distance, so that it stays near its root (flow/cts.tcl, A gate hung on a far branch).
+LATE_GATE_RADIUS_UM := 40
 UNIT_GATE_OFFSET := 3
 # Hold repair: the functional constraints' hold uncertainty and, over it, a margin for each path class
 # that covers 99% of how far global route's estimate missed extraction on route-4 (the plan, Hold repair).
