@@ -330,6 +330,18 @@ round took past the target gives pads back, and the rounds end when every group 
 of the target, so the groups end within about 25 ps of each other (R19). A slow leaf that the tree stage
 splits keeps its depth: the new leaf buffers take the input of the driver that they replace, and a split
 buffer whose registers come more than half a pad early gets pads ahead of it (R18).
+
+The balancing pads every group up to the latest, so one late group raises the whole tree. The tree
+builder clusters the gates below a root by position and by their own trees' delay, and it can hang a
+gate that stands beside its root on a branch that runs far away and back. Release 1.1's first build
+(route-5) did so with the return gate, 3 um from the activity root, reached through a buffer 86 um to
+the north: its group came 64 ps after every other one, the balancing padded the other 46 groups up to
+it (244 pads against route-4's 141), and the mean insertion at SS rose from 441.9 to 504.7 ps. The
+added pads stand ahead of the activity gates, where the clock runs in idle too, which is also why idle
+power rose from 1.082 to 1.289 mW. Route-4 had the same fault at a smaller scale: its return gate hung
+on a buffer 60 um away and set the target for every group. Before balancing, while the latest group lies
+more than half a pad after the next, its gate now moves to whichever branch point of its own parent tree
+within 40 um makes the latest group earliest; unit gates and the register root stay at the trunk.
 Clock gates in the tree are LVT at drive 4, which saves about 30 ps against the wrapper's RVT gate
 at drive 2. The skew target at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
 so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus

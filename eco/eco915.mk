@@ -11,7 +11,8 @@ ECO915_SPEF := $(BUILD_DIR)/signoff/parasitics
 ECO915_FILES := $(OPENROAD_FILES) eco/eco915.sh eco/eco915.tcl eco/eco915_unrouted.tcl flow/eco_route.tcl flow/final.tcl flow/clock_slew.tcl \
   flow/report.tcl flow/report_tree.tcl
 ECO915_VARS := $(OPENROAD_VARS) TYPICAL_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS DETAILED_ROUTE_ITERATIONS RCX_RULES \
-  FILL_CELLS CLOCK_SLEW_LIMIT_PS ECO915_SETUP_MARGIN_PS ECO915_HOLD_MARGIN_PS ECO915_BUFFER_PERCENT
+  FILL_CELLS CLOCK_SLEW_LIMIT_PS ECO915_SETUP_MARGIN_PS ECO915_HOLD_MARGIN_PS ECO915_BUFFER_PERCENT ROUTING_ADJUSTMENTS \
+  CONGESTION_ITERATIONS
 ECO915_HASH := $(call stage_hash,$(GDS_HASH),$(ECO915_FILES),$(ECO915_VARS))
 export ECO915_SETUP_MARGIN_PS ECO915_HOLD_MARGIN_PS ECO915_BUFFER_PERCENT
 

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
+start_routed_repair
 
 # Leaves whose far sinks see too slow a clock edge at TT are long nets from a driver that the tree
 # builder left beside its parent. Such a driver moves to the middle of its sinks.
@@ -83,6 +83,7 @@ if {$moved > 0} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0 \
     -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
 }
+puts "eco: [free_resized_cells $cells_before] resized cells freed for legalisation"
 detailed_placement
 
 # Nets that gained or lost a pin, or have a pin on a cell that moved or changed master, lose their

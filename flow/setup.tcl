@@ -45,6 +45,38 @@ proc set_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Global routes for a repair on a routed database
+# An incremental global route started on a loaded database takes its routes from the guides that the
+# database carries, and a routed database carries the detailed router's updated guides, not the
+# global router's routes. Converted back, those leave pins of many nets unreached
+# (scripts/guide_check.tcl), and a repair that rebuffers such a net stops (RSZ-0074, the 915 MHz
+# round on route-5). A repair on a routed database therefore first routes every net globally from the
+# netlist as it stands, with the global route stage's adjustments, and then starts the incremental
+# route whose changed nets flow/eco_route.tcl routes in detail. The wires stay as they are.
+proc start_routed_repair {} {
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
+  global_route -start_incremental
+}
+
+# A repair on a routed database locks every cell it starts from, so that legalisation moves only new
+# cells. A cell that the repair resized keeps its place and can then overlap a neighbour, so it is
+# freed before legalisation. CELLS_BEFORE maps each name to its location, orientation and master.
+proc free_resized_cells {cells_before} {
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  return $freed
+}
+
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
 }
