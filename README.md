@@ -8,76 +8,79 @@ ports and one store port from sixteen 256x64 SRAM banks. The block is built in A
 `ifu` (top module `sandgrouse_ifu`), for 880 MHz, and taken to 915 MHz by a timing ECO on the routed
 database.
 
-![Routed layout of route-5 (release 1.1 rebuild): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
+![Routed layout of route-6 (release 1.1): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
 
 Placement density of the same database is in `runs/density.png`.
 
-**Status.** Release 1.0 (commit 6bd8fdc, built at 622e63c by run clean-2) is the signed-off release, and
-the targets table below is its own. Release 1.1 (same RTL, outline and limits; scan chains restitched in
-clock order after the tree, hold margins by path class, the HB4xp67 delay cell for hold repair, a designed
-scan enable tree) was rebuilt by run clean-3 from an empty build folder at ae4b4bb, with the final stage
-and after rebuilt at c9fc82f. Its 880 MHz database route-5 passes sign-off (signoff-8: SIGNOFF PASS ifu,
-28 passed) with 1,474 hold cells against 7,958, 45,178 placed cells against 51,936, and setup +44.9 ps and
-hold +2.5 ps at FF. Its 915 MHz round failed in setup repair (RSZ-0074), so 1.1 is not released or tagged.
-Open items, with figures, are in `signoff/pending` and in `runs/` (record *cts-9 to release-3*).
+**Status.** Release 1.1 is the signed-off release: run clean-4, one `make signoff SIGNOFF_ARGS=--record
+NUM_CORES=8` from an empty build folder on a clean checkout of 6e93184, built route-6 and its 915 MHz round
+eco915-3, and run release-4 passed sign-off's release bars on both (below). Against 1.0 it has the same
+RTL, outline, limits and testbench; the scan chains are restitched in clock order after the tree, hold is
+repaired with margins by path class and the HB4xp67 delay cell, the scan enable has a designed tree 5
+deep, the tree stage moves a clock gate that the tree builder hangs on a far branch before it balances the
+groups, and repairs on a routed database free the cells they resize before legalisation. At 1.092 ns the
+915 MHz round found no endpoint within its 10 ps of setup margin (+28.9 ps before it) and added 6 hold
+buffers. Two items are open (`signoff/pending`, `runs/` record *grt-15 to release-4*): the registers on
+port paths lie -27.5 to +43.9 ps from their mean against the plan's 30 ps (clean-3 had passed it at 25.8
+ps), and the round's setup repair stops with RSZ-0074 on a routed database whenever it has to rebuffer
+a net, which route-6 did not ask of it.
 
 | Release | Records at | Run built at | Run |
 |---|---|---|---|
 | 1.0 | 6bd8fdc (tag v1.0) | 622e63c | clean-2 |
-| 1.1 | not released | ae4b4bb (final stage on at c9fc82f) | clean-3 |
+| 1.1 | the commit tagged v1.1 | 6e93184 | clean-4 (clean-3 at ae4b4bb and c9fc82f was not released) |
 
 ## Targets and results
 
-Figures are from run clean-2, a `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from an empty build
-folder on a clean checkout of 622e63c: route-4 and its sign-off signoff-7, and the 915 MHz round eco915-2
-and its sign-off signoff915-3. The commit tagged `v1.0` differs from 622e63c only in the README, `runs/`,
-`doc/` and the text of `signoff/pending`, none of which a stage reads, so its stage hashes are 622e63c's.
+Figures are from run clean-4, a `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from an empty build
+folder on a clean checkout of 6e93184: route-6 and its sign-off signoff-9, and the 915 MHz round eco915-3
+and its sign-off signoff915-4. The commit tagged `v1.1` differs from 6e93184 only in the README, `runs/`,
+`doc/` and the text of `signoff/pending`, none of which a stage reads, so its stage hashes are 6e93184's.
 Power rests on the SRAMs' typical-only model, so it is an estimate.
 
-| Target | Specification | 880 MHz database (route-4) | 915 MHz database (eco915-2) |
+| Target | Specification | 880 MHz database (route-6) | 915 MHz database (eco915-3) |
 |---|---|---|---|
-| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-7) | same RTL |
-| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-7) | same RTL |
-| Load rate | at least 1.99 a cycle | 2.000 (signoff-7) | same RTL |
-| Store rate | at least 0.995 a cycle | 1.000 (signoff-7) | same RTL |
-| Bench runs | all pass | 15 of 15 items (signoff-7) | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-7) | same RTL |
-| Coverage | 90% of lines and branches | 100%, 100% (signoff-7) | same RTL |
-| Size | about 50,000 cells (at most 100,000) | 37,705 logic cells, 51,936 placed with taps, tree and repair (signoff-7) | the same cells |
-| Setup | no negative slack | +45.1 ps at SS, +285.5 ps at FF, at 1.136 ns (signoff-7) | +18.7 ps at SS, +265.7 ps at FF, at 1.092 ns (signoff915-3) |
-| Hold | no negative slack | +5.5 ps at FF, +8.9 ps at TT, +9.2 ps at SS (signoff-7) | +5.5 ps at FF, +8.9 ps at TT, +9.2 ps at SS (signoff915-3) |
-| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-7) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-3) |
-| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-7) | pass (signoff915-3) |
-| Clock-pin slew | at most 60 ps at TT | 42.3 ps (signoff-7) | 42.3 ps (signoff915-3) |
-| Port register skew | sign-off: 5% of the period; plan: 30 ps | 41.1 ps against 56.8 (signoff-7); -33.8 to +28.7 ps against the plan's 30, open (scripts/clock_tree_report.py) | 41.1 ps against 54.6 (signoff915-3); the same tree |
-| Clock insertion | plan: 450 ps at SS (first 300 ps) | 441.9 ps mean at SS, no derate (scripts/clock_tree_report.py); sign-off's mean 434 ps at SS and 261 ps at FF | the same tree |
-| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.39%, 200 of 51,936 cells (scripts/slvt_share.py) | 0.39% (scripts/slvt_share.py) |
-| Idle power | at most 15% of full load | 5.7% at 1.136 ns with a blocked descriptor in every slot (1.082 against 19.100 mW of standard-cell power; macros 2.3 mW of leakage in idle; estimate, scripts/idle_power.py) | 5.7% at 1.092 ns with a blocked descriptor in every slot (1.123 against 19.868 mW; estimate, scripts/idle_power.py) |
-| Static IR drop | within 2% per rail, fed from the bumps | 0.91% VDD, 1.78% VSS (signoff-7) | 0.93% VDD, 1.81% VSS (signoff915-3) |
-| Power on the workload | reported | 70.2 mW, 55.2 mW of it in the SRAMs (estimate, signoff-7) | 71.8 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-3) |
+| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-9) | same RTL |
+| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-9) | same RTL |
+| Load rate | at least 1.99 a cycle | 2.000 (signoff-9) | same RTL |
+| Store rate | at least 0.995 a cycle | 1.000 (signoff-9) | same RTL |
+| Bench runs | all pass | 15 of 15 items (signoff-9) | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-9) | same RTL |
+| Coverage | 90% of lines and branches | 100%, 100% (signoff-9) | same RTL |
+| Size | about 50,000 cells (at most 100,000) | 37,705 logic cells, 44,458 placed with taps, tree and repair (signoff-9) | 44,464 placed, the round's 6 hold buffers added (signoff915-4) |
+| Setup | no negative slack | +55.7 ps at SS, +295.3 ps at FF, at 1.136 ns (signoff-9) | +28.9 ps at SS, +274.8 ps at FF, at 1.092 ns (signoff915-4) |
+| Hold | no negative slack | +3.0 ps at FF, +6.1 ps at TT, +6.0 ps at SS (signoff-9) | +5.3 ps at FF, +8.1 ps at TT, +9.2 ps at SS (signoff915-4) |
+| Hold buffers | at most 2,000 (issue of release 1.1) | 904 (872 HB4xp67, 32 BUFx2); chains end at SI 122, D 87, SRAM 1, repair or port buffer 200, other 463, mixed 31 (`make hold-census`) | 910: route-6's 904 and the round's 6 BUFx2 (eco915 log) |
+| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-9) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-4) |
+| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-9) | pass (signoff915-4) |
+| Clock-pin slew | at most 60 ps at TT | 44.3 ps (signoff-9) | 44.3 ps (signoff915-4) |
+| Port register skew | sign-off: 5% of the period; plan: 30 ps | 48.0 ps against 56.8 (signoff-9); -27.5 to +43.9 ps against the plan's 30, open (scripts/clock_tree_report.py) | 47.9 ps against 54.6 (signoff915-4); the same tree, -27.5 to +43.9 ps, open |
+| Clock insertion | plan: 450 ps at SS (first 300 ps) | 425.2 ps mean at SS, no derate (scripts/clock_tree_report.py); sign-off's mean 418 ps at SS and 249 ps at FF | the same tree |
+| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.45%, 202 of 44,458 cells (scripts/slvt_share.py) | 0.45%, 202 of 44,464 cells (scripts/slvt_share.py) |
+| Idle power | at most 15% of full load | 5.5% at 1.136 ns with a blocked descriptor in every slot (1.013 against 18.501 mW of standard-cell power; macros 2.3 mW of leakage in idle; estimate, scripts/idle_power.py) | 5.5% at 1.092 ns with a blocked descriptor in every slot (1.051 against 19.246 mW; estimate, scripts/idle_power.py) |
+| Static IR drop | within 2% per rail, fed from the bumps | 1.78% on the worst rail (signoff-9) | 1.81% on the worst rail (signoff915-4) |
+| Power on the workload | reported | 69.7 mW, 55.2 mW of it in the SRAMs (estimate, signoff-9) | 71.3 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-4) |
 | Scan shift | every chain | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) |
-| ECO extent | at most 4% of instances touched | | 0 of 51,954 instances touched, every flop, SRAM and clock gate in place (eco/check_eco.py); sign-off's frozen logic, clock tree, pins, pin order and outline unchanged (signoff915-3) |
-| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 57.0% placed (signoff-7) | same outline |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (signoff-7, clean-2 at 622e63c) | SIGNOFF PASS, 29 checks (signoff915-3, clean-2 at 622e63c) |
+| ECO extent | at most 4% of instances touched | | 6 of 44,476 instances touched (0.01%), every flop, SRAM and clock gate in place (eco/check_eco.py); before the round +28.9 ps at 1.092 ns and no endpoint within its 10 ps, so it added 6 hold buffers and resized, swapped or moved nothing |
+| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 55.4% placed (signoff-9) | same outline |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (signoff-9, clean-4 at 6e93184) | SIGNOFF PASS, 29 checks (signoff915-4, clean-4 at 6e93184) |
 
 ## Release
 
-Release 1.0 is the tag `v1.0`, on the records of run clean-2 (above). With sign-off's release bars, on
-the same databases and nothing pending in sign-off's terms (the one row of `signoff/pending` is an own
-check, which sign-off does not read), run release-2:
+Release 1.1 is the tag `v1.1`, on the records of run clean-4 (above). With sign-off's release bars, on
+the same databases and nothing pending in sign-off's terms (the rows of `signoff/pending` are own checks,
+which sign-off does not read), run release-4 in clean-4's checkout:
 
     SIGNOFF PASS ifu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS ifu_eco915: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Closed: function, coverage and mutants, setup, hold, slew and clock-pin slew, IR drop from the bumps, DRC,
-LVS and routing, equivalence, idle power at both clocks, the ECO extent, and the plan's 450 ps of clock
-insertion. Open: the plan's 30 ps spread of clock arrival at the port registers, -33.8 to +28.7 ps on
-route-4 after three trees (route-2 -42.4 to +37.2 ps, route-3 -23.5 to +52.6 ps); the earliest are the
-register file's issue and retire registers on the ungated root, which the extraction puts about 16 ps
-earlier against the mean than the estimate that the tree stage balances on (see *Runs*, route-4). Also
-open: a scan enable that placement's slew repair strings through a chain of 65 buffers to the farthest
-flops (shift timing passes with 4.36 ns of setup slack at SS, but the tree is poor). DRC ran on 88 of the
-die's 437 windows, as sign-off draws them.
+LVS and routing, equivalence, idle power at both clocks, the ECO extent, the plan's 450 ps of clock
+insertion, and the hold buffers (904 against release 1.0's 7,958). Open: the plan's 30 ps spread of clock
+arrival at the port registers (-27.5 to +43.9 ps on route-6; release 1.0 -33.8 to +28.7, clean-3 within
+25.8), and RSZ-0074 in the 915 MHz round's setup repair on a routed database, read in three attempts
+without a fix (see *Runs*, record *grt-15 to release-4*). DRC ran on 88 of the die's 437 windows, as sign-off draws them.
+Release 1.0 stays buildable from 622e63c.
 
 ## Layout of the repository
 
