@@ -39,7 +39,7 @@ export FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY
 SYNTH_FILES := flow/synth.tcl $(DESIGN_FILES)
 SYNTH_VARS := DESIGN_TOP DESIGN_FILES SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_DRIVER \
   SYNTH_LOAD_FF TIE_HIGH TIE_LOW ADDER_MAP ABC_SCRIPT
-OPENROAD_FILES := flow/setup.tcl $(FUNC_SDC)
+OPENROAD_FILES := flow/setup.tcl flow/repair_setup.tcl $(FUNC_SDC)
 OPENROAD_VARS := REPAIR_PERIOD_PS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS SET_RC_TCL
 FLOORPLAN_FILES := $(OPENROAD_FILES) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl $(PIN_FILE)
@@ -182,6 +182,7 @@ signoff: gds
 	@failed=""; \
 	signoff run signoff/ifu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
 	python3 scripts/reset_xcheck.py || failed="$$failed reset_xcheck"; \
+	! grep -H "STA-1652" $(BUILD_DIR)/logs/*.log | head -5 | grep . || failed="$$failed spef_names"; \
 	bash scripts/bench_entries.sh || failed="$$failed bench_entries"; \
 	$(MAKE) -k checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff IDLE_PERIODS=1.136 || failed="$$failed checks"; \
 	$(MAKE) check-pins || failed="$$failed pins"; \
@@ -261,6 +262,13 @@ include scripts/pins.mk
 include scripts/hold.mk
 include eco/checks.mk
 include eco/eco915.mk
+
+# the guard on the resizer's internal setup repair: the installed OpenROAD passes, and another version,
+# a swapped argument pair and a missing call each stop it
+.PHONY: test-repair-signature
+test-repair-signature:
+	@$(OPENROAD) tests/cases/repair_signature.tcl 2>&1 | grep -E "^(installed|other_version|swapped|no_call|repair_signature):"; \
+	  exit $${PIPESTATUS[0]}
 
 # every own check of a routed database against its bad inputs
 .PHONY: test-routed-checks

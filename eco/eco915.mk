@@ -60,6 +60,7 @@ signoff-eco915: eco915
 	signoff run signoff/ifu_eco915_1.toml -j $(NUM_CORES) --only equiv,frozen --out $(ECO915_ROUND1_DIR)/signoff \
 	  || failed="$$failed round1_equiv"; \
 	python3 eco/check_eco.py --start $(BUILD_DIR)/final.odb --eco $(ECO915_ROUND1_DIR)/final.odb || failed="$$failed round1_check_eco"; \
+	! grep -H "STA-1652" $(ECO915_ROUND1_DIR)/logs/*.log $(ECO915_DIR)/logs/*.log | head -5 | grep . || failed="$$failed spef_names"; \
 	python3 scripts/slvt_share.py --odb $(ECO915_ROUND1_DIR)/final.odb --no-plan --work $(ECO915_ROUND1_DIR)/checks/slvt \
 	  || failed="$$failed round1_slvt"; \
 	signoff run signoff/ifu_eco915.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO915_DIR)/signoff || failed="$$failed signoff"; \

@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
 puts "final: $fillers filler cells placed"
 
 # Nets named like an instance
-# A Verilog netlist cannot declare a net and an instance of one name, which the scan enable tree's
-# buffers and their nets share, so each such net takes a suffix.
+# A Verilog netlist cannot declare a net and an instance of one name. The scan enable tree names its
+# nets apart from its buffers where it makes them (flow/scan_enable.tcl), so this finds none unless a
+# repair made such a pair; each such net takes a suffix.
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {

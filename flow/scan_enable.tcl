@@ -63,12 +63,14 @@ proc centre {points} {
   return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
 }
 
-# buffer centred at x y on input, driving a new net of its own name
+# Buffer centred at x y on input, driving a new net of its name with the suffix _net. A net named like
+# an instance makes SPEF's node names (net:index) read as that instance's pins, so each stage's
+# parasitics would miss it (STA-1652), and a Verilog netlist cannot declare both.
 proc scan_enable_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]

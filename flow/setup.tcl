@@ -52,11 +52,31 @@ proc set_parasitics {} {
 # source: every net that it leaves alone keeps the parasitics read from SPEF, and each net that it
 # changes is estimated from its Steiner tree, as in placement. MOVES is size (Vt swap and sizing) or
 # buffer (buffering as well). Buffer removal, cloning and pin swaps are left out.
+source flow/repair_setup.tcl
+
 proc repair_setup_routed {margin_ps moves} {
+  check_repair_setup_signature [ord::openroad_version] [info body repair_timing]
   est::set_parasitics_src placement
   est::check_parasitics
-  set skip_buffering [expr {$moves eq "size"}]
-  rsz::repair_setup [sta::time_ui_sta $margin_ps] 1.0 10000 -1 1 0 0 "" "" 1 1 0 $skip_buffering 1 0 0 0
+  set values [dict create \
+    setup_margin [sta::time_ui_sta $margin_ps] \
+    repair_tns_end_percent 1.0 \
+    max_passes 10000 \
+    max_iterations -1 \
+    max_repairs_per_pass 1 \
+    match_cell_footprint 0 \
+    verbose 0 \
+    sequence "" \
+    phases "" \
+    skip_pin_swap 1 \
+    skip_gate_cloning 1 \
+    skip_size_down 0 \
+    skip_buffering [expr {$moves eq "size"}] \
+    skip_buffer_removal 1 \
+    skip_last_gasp 0 \
+    skip_vt_swap 0 \
+    skip_crit_vt_swap 0]
+  rsz::repair_setup {*}[lmap name $::repair_setup_arguments {dict get $values $name}]
 }
 
 # A repair on a routed database locks every cell it starts from, so that legalisation moves only new
