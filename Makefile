@@ -175,11 +175,13 @@ $(STAMPS)/gds-$(GDS_HASH): | $(STAMPS)/final-$(FINAL_HASH)
 	$(call stream_gds,$(BUILD_DIR))
 	@touch $@
 
-# The whole sign-off of the routed database, then the project's own checks and hand-off views, then the
-# 915 MHz round and the same for its database. Every part runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS adds to both sign-off runs (--record, --release).
+# The hand-off views of the routed database, its whole sign-off (whose rebuilt check compares the committed
+# views with them), the project's own checks and the views' checks, then the 915 MHz rounds and the same
+# for their database, and last the views' checks against their bad inputs. Every part runs, and the target
+# fails if any of them failed. SIGNOFF_ARGS adds to both sign-off runs (--record, --release).
 signoff: gds
 	@failed=""; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	signoff run signoff/ifu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff || failed="$$failed signoff"; \
 	python3 scripts/reset_xcheck.py || failed="$$failed reset_xcheck"; \
 	! grep -H "STA-1652" $(BUILD_DIR)/logs/*.log | head -5 | grep . || failed="$$failed spef_names"; \
@@ -187,8 +189,10 @@ signoff: gds
 	$(MAKE) -k checks CHECKS_STAGES=final CHECKS_SIGNOFF_OUT=$(BUILD_DIR)/signoff IDLE_PERIODS=1.136 || failed="$$failed checks"; \
 	$(MAKE) check-pins || failed="$$failed pins"; \
 	$(MAKE) hold-census HOLD_DIR=$(BUILD_DIR)/hold || failed="$$failed hold_census"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) check-handoff || failed="$$failed check_handoff"; \
 	$(MAKE) signoff-eco915 || failed="$$failed eco915"; \
+	$(MAKE) test-check-model || failed="$$failed test_check_model"; \
+	$(MAKE) test-scan-view CHECKS_DIR=$(BUILD_DIR)/checks || failed="$$failed test_scan_view"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -236,17 +240,38 @@ clean:
 # the project's own checks on the built database
 include scripts/checks.mk
 
-# hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, and the SDC of each mode
+# Hand-off views: GDS, abstract LEF, netlist, SPEF and timing models (late and early) for each corner, the
+# SDC of each mode and the scan view. The timing models' tables run over these transitions at the clk pin
+# and at the input pins (ps), and output loads (fF, the axis of the kit's cells).
+MODEL_CLOCK_SLEWS := 5 10 20 40 80
+MODEL_DATA_SLEWS := 5 10 20 40 80
+MODEL_LOADS := 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+export MODEL_CLOCK_SLEWS MODEL_DATA_SLEWS MODEL_LOADS
+HANDOFF_MODELS := sandgrouse_ifu_slow_max.lib sandgrouse_ifu_slow_min.lib sandgrouse_ifu_fast_max.lib \
+  sandgrouse_ifu_fast_min.lib
 HANDOFF_VIEWS := sandgrouse_ifu.gds sandgrouse_ifu.lef sandgrouse_ifu.v sandgrouse_ifu_func.sdc sandgrouse_ifu_shift.sdc \
-  ifu_slow.spef ifu_fast.spef sandgrouse_ifu_slow.lib sandgrouse_ifu_fast.lib
+  ifu_slow.spef ifu_fast.spef $(HANDOFF_MODELS) sandgrouse_ifu.scandef
+
+# $(call handoff_steps,folder,period in ps,steps): OpenROAD sessions of flow/handoff.tcl side by side
+define handoff_steps
+	@pids=""; for step in $(3); do \
+	  BUILD_DIR=$(1) HANDOFF_STEP=$$step HANDOFF_PERIOD_PS=$(2) $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$$step.log 2>&1 & \
+	  pids="$$pids $$!:$$step"; \
+	done; failed=""; for entry in $$pids; do \
+	  wait $${entry%%:*} || { tail -20 $(1)/logs/handoff_$${entry#*:}.log; failed="$$failed $${entry#*:}"; }; \
+	done; test -z "$$failed" || { echo "handoff: the session of$$failed failed"; exit 1; }
+endef
 
 # $(call write_handoff,folder,period in ps)
 define write_handoff
 	@mkdir -p $(1)/handoff $(1)/logs
-	@for step in slow fast shift; do \
-	  BUILD_DIR=$(1) HANDOFF_STEP=$$step HANDOFF_PERIOD_PS=$(2) $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$$step.log 2>&1 \
-	    || { tail -20 $(1)/logs/handoff_$$step.log; echo "handoff: the $$step session failed"; exit 1; }; \
-	done
+	@rm -f $(addprefix $(1)/handoff/,$(HANDOFF_VIEWS))
+	$(call handoff_steps,$(1),$(2),slow fast)
+	$(call handoff_steps,$(1),$(2),func shift)
+	python3 scripts/timing_model.py --arcs $(1)/handoff/model_slow.arcs --corner slow --kit-lib $(firstword $(SLOW_LIBS)) \
+	  --out $(1)/handoff
+	python3 scripts/timing_model.py --arcs $(1)/handoff/model_fast.arcs --corner fast --kit-lib $(firstword $(FAST_LIBS)) \
+	  --out $(1)/handoff
 	cp $(1)/final.gds $(1)/handoff/sandgrouse_ifu.gds
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(1)/handoff/$$view || { echo "handoff: $$view is missing or empty in $(1)/handoff"; exit 1; }; \
@@ -254,9 +279,102 @@ define write_handoff
 	@echo "handoff: every view is in $(1)/handoff"
 endef
 
-.PHONY: handoff
+# The timing model check (scripts/check_timing_model.py), at both corners: the models in a wrapper, driven and
+# loaded as the functional constraints say, against the database's own timing with the view's parasitics.
+# The tolerance is derived in the integration notes (Timing models).
+MODEL_TOLERANCE_PS := 0.5
+
+# $(call model_sessions,folder,period in ps,check folder,steps,corners,max model,min model): flow/model_check.tcl
+# sessions side by side; a model path may hold CORNER
+define model_sessions
+	@pids=""; for corner in $(5); do for step in $(4); do \
+	  max=$(strip $(6)); max=$${max//CORNER/$$corner}; min=$(strip $(7)); min=$${min//CORNER/$$corner}; \
+	  CHECK_STEP=$$step CHECK_CORNER=$$corner CHECK_DIR=$(3) CHECK_PERIOD_PS=$(2) CHECK_DB=$(1)/final.odb \
+	  CHECK_SPEF=$(1)/handoff/ifu_$$corner.spef CHECK_LEF=$(1)/handoff/sandgrouse_ifu.lef CHECK_MODEL_MAX=$$max \
+	  CHECK_MODEL_MIN=$$min CHECK_WRAPPER=$(3)/wrapper.v \
+	  $(OPENROAD) flow/model_check.tcl > $(3)/$${step}_$$corner.log 2>&1 & pids="$$pids $$!:$${step}_$$corner"; \
+	done; done; failed=""; for entry in $$pids; do \
+	  wait $${entry%%:*} || { tail -5 $(3)/$${entry#*:}.log; failed="$$failed $${entry#*:}"; }; \
+	done; test -z "$$failed" || { echo "model_check: the session of$$failed failed"; exit 1; }
+endef
+
+# $(call check_model,folder,period in ps)
+define check_model
+	@rm -rf $(1)/model_check; mkdir -p $(1)/model_check
+	@python3 scripts/check_timing_model.py --wrapper $(1)/model_check/wrapper.v --arcs $(1)/handoff/model_slow.arcs
+	$(call model_sessions,$(1),$(2),$(1)/model_check,signed_off integrator,slow fast,\
+	  $(1)/handoff/sandgrouse_ifu_CORNER_max.lib,$(1)/handoff/sandgrouse_ifu_CORNER_min.lib)
+	@failed=0; for corner in slow fast; do \
+	  python3 scripts/check_timing_model.py --signed-off $(1)/model_check/signed_off_$$corner.arcs \
+	    --integrator $(1)/model_check/integrator_$$corner.arcs --model-max $(1)/handoff/sandgrouse_ifu_$${corner}_max.lib \
+	    --model-min $(1)/handoff/sandgrouse_ifu_$${corner}_min.lib --period $(2) --tolerance $(MODEL_TOLERANCE_PS) \
+	    --spef $(1)/handoff/ifu_$$corner.spef --model-arcs $(1)/handoff/model_$$corner.arcs \
+	    --label "$(notdir $(1)) $$corner" --summary $(1)/model_check/summary_$$corner.json || failed=1; \
+	done; exit $$failed
+endef
+
+# the scan view against the routed netlist of its database: $(call check_scan_view,folder)
+check_scan_view = python3 scripts/check_scan_view.py --view $(1)/handoff/sandgrouse_ifu.scandef \
+  --netlist $(1)/handoff/sandgrouse_ifu.v
+
+.PHONY: handoff check-handoff
 handoff: $(STAMPS)/gds-$(GDS_HASH)
 	$(call write_handoff,$(BUILD_DIR),1136)
+
+# the timing models and the scan view of the views that make handoff built, or of HANDOFF_DIR's at HANDOFF_PERIOD
+HANDOFF_DIR ?= $(BUILD_DIR)
+HANDOFF_PERIOD ?= 1136
+check-handoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-model-of HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PERIOD=$(HANDOFF_PERIOD) \
+	  || failed="$$failed model"; \
+	$(call check_scan_view,$(HANDOFF_DIR)) || failed="$$failed scan_view"; \
+	test -z "$$failed" || { echo "check-handoff: failed:$$failed"; exit 1; }
+
+# the views and the model check of a database already in HANDOFF_DIR, at HANDOFF_PERIOD ps, with no stage
+# rebuilt
+.PHONY: handoff-of
+handoff-of:
+	$(call write_handoff,$(HANDOFF_DIR),$(HANDOFF_PERIOD))
+
+.PHONY: check-model-of test-check-model
+check-model-of:
+	$(call check_model,$(HANDOFF_DIR),$(HANDOFF_PERIOD))
+
+# The model check against its bad inputs, at the slow corner of the 880 MHz database, after the checks of
+# both databases: a model with one arc changed by 10 ps, the 915 MHz database's models (written at the
+# other period), the fast corner's models, and a missing model.
+MODEL_BAD := $(BUILD_DIR)/model_bad
+define expect_model_failure
+	@log=$(MODEL_BAD)/$(1).log; \
+	if python3 scripts/check_timing_model.py --signed-off $(BUILD_DIR)/model_check/signed_off_slow.arcs \
+	  --integrator $(MODEL_BAD)/$(1)/integrator_slow.arcs --model-max $(2) --model-min $(3) --period 1136 \
+	  --tolerance $(MODEL_TOLERANCE_PS) --spef $(BUILD_DIR)/handoff/ifu_slow.spef \
+	  --model-arcs $(BUILD_DIR)/handoff/model_slow.arcs --label "$(1)" > $$log 2>&1; then echo "$(1): accepted, see $$log"; exit 1; fi; \
+	grep -q -- "$(4)" $$log || { echo "$(1): failed without '$(4)', see $$log"; exit 1; }; \
+	tail -1 $$log; echo "$(1): rejected as it should be"
+endef
+
+test-check-model:
+	@rm -rf $(MODEL_BAD); mkdir -p $(MODEL_BAD)/arc $(MODEL_BAD)/period $(MODEL_BAD)/corner $(MODEL_BAD)/missing
+	@for case in arc period corner missing; do cp $(BUILD_DIR)/model_check/wrapper.v $(MODEL_BAD)/$$case/; done
+	python3 tests/cases/model_bad.py $(BUILD_DIR)/handoff/sandgrouse_ifu_slow_max.lib \
+	  $(MODEL_BAD)/arc/sandgrouse_ifu_slow_max.lib dec_ready 10
+	$(call model_sessions,$(BUILD_DIR),1136,$(MODEL_BAD)/arc,integrator,slow,\
+	  $(MODEL_BAD)/arc/sandgrouse_ifu_slow_max.lib,$(BUILD_DIR)/handoff/sandgrouse_ifu_slow_min.lib)
+	$(call model_sessions,$(BUILD_DIR),1136,$(MODEL_BAD)/period,integrator,slow,\
+	  $(ECO915_DIR)/handoff/sandgrouse_ifu_slow_max.lib,$(ECO915_DIR)/handoff/sandgrouse_ifu_slow_min.lib)
+	$(call model_sessions,$(BUILD_DIR),1136,$(MODEL_BAD)/corner,integrator,slow,\
+	  $(BUILD_DIR)/handoff/sandgrouse_ifu_fast_max.lib,$(BUILD_DIR)/handoff/sandgrouse_ifu_fast_min.lib)
+	cp $(BUILD_DIR)/model_check/integrator_slow.arcs $(MODEL_BAD)/missing/
+	$(call expect_model_failure,arc,$(MODEL_BAD)/arc/sandgrouse_ifu_slow_max.lib,\
+	  $(BUILD_DIR)/handoff/sandgrouse_ifu_slow_min.lib,dec_ready setup rise: the model gives)
+	$(call expect_model_failure,period,$(ECO915_DIR)/handoff/sandgrouse_ifu_slow_max.lib,\
+	  $(ECO915_DIR)/handoff/sandgrouse_ifu_slow_min.lib,has min_period 1092 ps. and the database was signed off at 1136)
+	$(call expect_model_failure,corner,$(BUILD_DIR)/handoff/sandgrouse_ifu_fast_max.lib,\
+	  $(BUILD_DIR)/handoff/sandgrouse_ifu_fast_min.lib,differences or mismatches)
+	$(call expect_model_failure,missing,$(MODEL_BAD)/missing/none.lib,\
+	  $(BUILD_DIR)/handoff/sandgrouse_ifu_slow_min.lib,cannot run)
 
 include scripts/pins.mk
 include scripts/hold.mk

@@ -1,8 +1,10 @@
-# Hand-off views of one database. Each corner's Liberty is written in a session of its own, since with
-# both corners loaded the fast view would get the slow corner's clock to output. The shift mode's SDC
-# is written in a third session, because constraints read after others add to them.
+# Hand-off views of one database, one session a step. Each corner's port timing for the timing
+# models is measured in a session of its own (step slow or fast), since with both corners loaded the
+# fast figures would get the slow corner's clock arrivals. The functional mode's constraints, the
+# abstract, the netlist and the scan view are written in a third session (func) and the shift mode's
+# constraints in a fourth (shift), because constraints read after others add to them.
 set step $::env(HANDOFF_STEP)
-set corner [dict get {slow slow fast fast shift slow} $step]
+set corner [dict get {slow slow fast fast func slow shift slow} $step]
 set out $::env(BUILD_DIR)/handoff
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
@@ -10,15 +12,26 @@ foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 read_db $::env(BUILD_DIR)/final.odb
-
-# parasitics of the final wires, one set of extraction rules for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/ifu_$corner.spef
-read_spef $out/ifu_$corner.spef
 set ::clock_tree_built 1
 set ::period_ps $::env(HANDOFF_PERIOD_PS)
 
+if {$step in {slow fast}} {
+  # parasitics of the final wires, one set of extraction rules for every corner
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/ifu_$corner.spef
+  read_spef $out/ifu_$corner.spef
+  # The model's port timing: sign-off's constraints and derates with ideal edges at the pins and no
+  # port delay or load (flow/model_arcs.tcl), at each point of the tables.
+  source flow/model_arcs.tcl
+  read_model_constraints $::env(FUNC_SDC)
+  write_port_arcs $out/model_$corner.arcs model $::period_ps 0 0 $::env(MODEL_CLOCK_SLEWS) $::env(MODEL_DATA_SLEWS) \
+    $::env(MODEL_LOADS)
+  puts "handoff: $corner port timing written to $out/model_$corner.arcs"
+  exit
+}
+
+read_spef $out/ifu_slow.spef
 if {$step eq "shift"} {
   read_sdc $::env(SHIFT_SDC)
   write_sdc -no_timestamp $out/sandgrouse_ifu_shift.sdc
@@ -26,21 +39,11 @@ if {$step eq "shift"} {
   exit
 }
 
-# The timing model is written with no driving cell on the ports, because one on the clock port would
-# count into every arc of the model.
-rename set_driving_cell real_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(FUNC_SDC)
-rename set_driving_cell {}
-rename real_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-write_timing_model -library_name sandgrouse_ifu_$corner $out/sandgrouse_ifu_$corner.lib
-
 # the functional constraints as signed off, drivers included
-if {$corner eq "slow"} {
-  read_sdc $::env(FUNC_SDC)
-  write_sdc -no_timestamp $out/sandgrouse_ifu_func.sdc
-  write_abstract_lef -bloat_occupied_layers $out/sandgrouse_ifu.lef
-  write_verilog $out/sandgrouse_ifu.v
-}
-puts "handoff: $corner views written to $out"
+read_sdc $::env(FUNC_SDC)
+write_sdc -no_timestamp $out/sandgrouse_ifu_func.sdc
+write_abstract_lef -bloat_occupied_layers $out/sandgrouse_ifu.lef
+write_verilog $out/sandgrouse_ifu.v
+source flow/scan_view.tcl
+write_scan_view $out/sandgrouse_ifu.scandef
+puts "handoff: functional constraints, abstract, netlist and scan view written to $out"

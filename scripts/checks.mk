@@ -145,3 +145,42 @@ test-check-bumps:
 	  "has no marker lines")
 	$(call expect_failure,bumps_missing,$(BUMP_SOURCES:build/ifu/final.odb=$(CHECKS_DIR)/bumps_bad/none.odb) \
 	  --config signoff/ifu.toml --check,"cannot read")
+
+# The scan view against its bad inputs: the view of $(BUILD_DIR)'s database with two flops swapped, one left
+# out, a chain stopping at another's port, a wrong IN or OUT pin, a wrong inversion count, an unreadable
+# line, a file cut off and a chain missing, and a missing view or netlist.
+SCAN_VIEW_NETLIST ?= $(BUILD_DIR)/handoff/sandgrouse_ifu.v
+SCAN_VIEW ?= $(BUILD_DIR)/handoff/sandgrouse_ifu.scandef
+SCAN_VIEW_CHECK = python3 scripts/check_scan_view.py
+
+.PHONY: test-scan-view
+test-scan-view:
+	@mkdir -p $(CHECKS_DIR)/scan_view_bad
+	python3 tests/cases/scan_view_bad.py $(SCAN_VIEW) $(CHECKS_DIR)/scan_view_bad
+	$(call expect_failure,scan_view_missing,$(SCAN_VIEW_CHECK) --view $(CHECKS_DIR)/scan_view_bad/none.scandef \
+	  --netlist $(SCAN_VIEW_NETLIST),"cannot run: .*none.scandef is missing or empty")
+	$(call expect_failure,scan_view_no_netlist,$(SCAN_VIEW_CHECK) --view $(SCAN_VIEW) \
+	  --netlist $(CHECKS_DIR)/scan_view_bad/none.v,"cannot run: .*none.v is missing or empty")
+	$(call expect_failure,scan_view_swapped,$(SCAN_VIEW_CHECK) --view $(CHECKS_DIR)/scan_view_bad/scan_swapped.scandef \
+	  --netlist $(SCAN_VIEW_NETLIST),"FAIL: chain_2 flop 300 is .* in the view. .* in the netlist")
+	$(call expect_failure,scan_view_dropped,$(SCAN_VIEW_CHECK) --view $(CHECKS_DIR)/scan_view_bad/scan_dropped.scandef \
+	  --netlist $(SCAN_VIEW_NETLIST),"FAIL: chain_4 has 1055 flops in the view. 1056 in the netlist")
+	$(call expect_failure,scan_view_crossed_stop,$(SCAN_VIEW_CHECK) \
+	  --view $(CHECKS_DIR)/scan_view_bad/scan_crossed_stop.scandef --netlist $(SCAN_VIEW_NETLIST),\
+	  "FAIL: chain_3 stops at scan_out\[5\]. the netlist's chain 3 at scan_out\[3\]")
+	$(call expect_failure,scan_view_wrong_in,$(SCAN_VIEW_CHECK) --view $(CHECKS_DIR)/scan_view_bad/scan_wrong_in.scandef \
+	  --netlist $(SCAN_VIEW_NETLIST),"FAIL: chain_6 flop 10 .* has IN pin D. the chain reaches it at SI")
+	$(call expect_failure,scan_view_wrong_out,$(SCAN_VIEW_CHECK) --view $(CHECKS_DIR)/scan_view_bad/scan_wrong_out.scandef \
+	  --netlist $(SCAN_VIEW_NETLIST),"FAIL: chain_7 flop 1055 .* has OUT pin Q. the chain goes on from QN")
+	$(call expect_failure,scan_view_inversions,$(SCAN_VIEW_CHECK) \
+	  --view $(CHECKS_DIR)/scan_view_bad/scan_inversions.scandef --netlist $(SCAN_VIEW_NETLIST),\
+	  "FAIL: chain_0 has 1055 inversions in its comment. 1056 in the netlist")
+	$(call expect_failure,scan_view_unreadable,$(SCAN_VIEW_CHECK) \
+	  --view $(CHECKS_DIR)/scan_view_bad/scan_unreadable.scandef --netlist $(SCAN_VIEW_NETLIST),\
+	  "FAIL: cannot run: line [0-9]* cannot be read" "cannot be read: .*OUT QN$$")
+	$(call expect_failure,scan_view_truncated,$(SCAN_VIEW_CHECK) \
+	  --view $(CHECKS_DIR)/scan_view_bad/scan_truncated.scandef --netlist $(SCAN_VIEW_NETLIST),\
+	  "FAIL: cannot run: chain_5 .line [0-9]*. has no closing ';'")
+	$(call expect_failure,scan_view_chain_missing,$(SCAN_VIEW_CHECK) \
+	  --view $(CHECKS_DIR)/scan_view_bad/scan_chain_missing.scandef --netlist $(SCAN_VIEW_NETLIST),\
+	  "FAIL: SCANCHAINS says 8. the view holds 7 chains")
