@@ -281,8 +281,9 @@ endef
 
 # The timing model check (scripts/check_timing_model.py), at both corners: the models in a wrapper, driven and
 # loaded as the functional constraints say, against the database's own timing with the view's parasitics.
-# The tolerance is derived in the integration notes (Timing models).
-MODEL_TOLERANCE_PS := 0.5
+# The check derives each figure's tolerance from the models' construction (Integration notes, Timing
+# models), with no allowance on top.
+MODEL_TOLERANCE_PS := 0
 
 # $(call model_sessions,folder,period in ps,check folder,steps,corners,max model,min model): flow/model_check.tcl
 # sessions side by side; a model path may hold CORNER

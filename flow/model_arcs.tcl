@@ -62,26 +62,39 @@ proc model_ports {} {
   return $ports
 }
 
-# the earliest and latest arrival of each clock edge at the registers' clock pins
+# the earliest and latest arrival of each clock edge at the registers' clock pins, then the mean of
+# the earliest and of the latest rising arrivals
 proc clock_tree_arrivals {} {
   set result {}
   set pins [all_registers -clock_pins]
   foreach rf {rise fall} {
     set early ""
     set late ""
+    set early_sum 0.0
+    set late_sum 0.0
+    set count 0
     foreach pin $pins {
       set min [pin_arrival $pin $rf min]
       set max [pin_arrival $pin $rf max]
-      if {$min ne "" && ($early eq "" || $min < $early)} {
+      if {$min eq "" || $max eq ""} {
+        continue
+      }
+      if {$early eq "" || $min < $early} {
         set early $min
       }
-      if {$max ne "" && ($late eq "" || $max > $late)} {
+      if {$late eq "" || $max > $late} {
         set late $max
       }
+      set early_sum [expr {$early_sum + $min}]
+      set late_sum [expr {$late_sum + $max}]
+      incr count
     }
     lappend result [format_value $early] [format_value $late]
+    if {$rf eq "rise"} {
+      set means [list [format_value [expr {$early_sum / $count}]] [format_value [expr {$late_sum / $count}]]]
+    }
   }
-  return $result
+  return [concat $result $means]
 }
 
 # the setup and hold constraints of each timed input in ps, in the order setup rise, setup fall, hold

@@ -85,6 +85,35 @@ def slopes(xs, ys, value_at, x, y, step=0.5):
     return along_x, along_y
 
 
+def interpolation_bound(model):
+    """the largest error of reading the model's tables linearly between their points, estimated from each
+    table line's second differences (h squared over 8 times the curvature), over the transition axes and the
+    load axis's cell that holds the constraints' 4 fF"""
+    lines = []
+    for table in model.constraints.values():
+        for index in range(4):
+            for clock in model.clock_slews:
+                lines.append((model.data_slews, [table[(clock, data)][index] for data in model.data_slews]))
+            for data in model.data_slews:
+                lines.append((model.clock_slews, [table[(clock, data)][index] for clock in model.clock_slews]))
+    for table in model.delays.values():
+        for index in range(4):
+            for load in model.loads:
+                lines.append((model.clock_slews, [table[(clock, load)][index] for clock in model.clock_slews]))
+            for clock in model.clock_slews:
+                near = [load for load in model.loads if load <= 11.52]
+                lines.append((near, [table[(clock, load)][index] for load in near]))
+    worst = 0.0
+    for axis, values in lines:
+        for i in range(1, len(axis) - 1):
+            left = (values[i] - values[i - 1]) / (axis[i] - axis[i - 1])
+            right = (values[i + 1] - values[i]) / (axis[i + 1] - axis[i])
+            curvature = abs(right - left) / ((axis[i + 1] - axis[i - 1]) / 2)
+            wide = max(axis[i] - axis[i - 1], axis[i + 1] - axis[i])
+            worst = max(worst, wide * wide / 8 * curvature)
+    return worst
+
+
 def transition_term(model, signed_off, integrator, port, figure, index, load_slope=None):
     """How far the figure moves because the pins receive other transitions from the constraints' drivers
     in the wrapper (into the model's lumped pin capacitance) than in sign-off (into the nets' resistance and
@@ -186,8 +215,10 @@ def net_time_constants(path, names):
 
 def compare(signed_off, integrator, model, model_max, model_min, period, tolerance, constants):
     """rows of (group, figure, port, sign-off ps, integrator ps, tolerance ps) and the list of failures. A
-    figure's tolerance is TOLERANCE, the time constant of the clk net and, for an input, of its net, and the
-    effect of the transitions that the pins receive (transition_term)."""
+    figure's tolerance is TOLERANCE, the largest error of reading the model's tables between their points
+    (interpolation_bound), the time constant of the clk net and, for an input, of its net, and the effect
+    of the transitions that the pins receive (transition_term)."""
+    tolerance = tolerance + interpolation_bound(model)
     failures = []
     rows = []
     for path in (model_max, model_min):
@@ -261,7 +292,8 @@ def main():
     parser.add_argument("--model-max", help="the corner's model for late timing")
     parser.add_argument("--model-min", help="the corner's model for early timing")
     parser.add_argument("--period", type=float, help="the period in ps that the database was signed off at")
-    parser.add_argument("--tolerance", type=float, help="largest difference in ps, before the nets' time constants")
+    parser.add_argument("--tolerance", type=float, help="an allowance in ps on top of the tolerance that the check "
+                        "derives (0 for none)")
     parser.add_argument("--spef", help="the view's parasitics at the corner, for the nets' time constants")
     parser.add_argument("--model-arcs", help="the model's port timing (flow/model_arcs.tcl), for the tables' slopes")
     parser.add_argument("--label", default="", help="database and corner, for the report")
@@ -280,8 +312,10 @@ def main():
         signed_off = model_arcs.read(args.signed_off)
         ports = ["clk"] + [port.name for port in signed_off.ports if port.direction == "input" and port.timed]
         constants = net_time_constants(args.spef, ports)
-        rows, failures = compare(signed_off, model_arcs.read(args.integrator), model_arcs.read(args.model_arcs),
-                                 args.model_max, args.model_min, args.period, args.tolerance, constants)
+        model = model_arcs.read(args.model_arcs)
+        bound = interpolation_bound(model)
+        rows, failures = compare(signed_off, model_arcs.read(args.integrator), model, args.model_max, args.model_min,
+                                 args.period, args.tolerance, constants)
     except (model_arcs.ArcsError, CheckError) as error:
         print(f"check_timing_model: FAIL {args.label}: cannot run: {error}")
         return 1
@@ -293,15 +327,17 @@ def main():
         key = (group, kind)
         if key not in worst or abs(model - ours) > abs(worst[key][2] - worst[key][1]):
             worst[key] = (f"{name} {figure}", ours, model, allowed)
-    print(f"check_timing_model: {args.label}: {len(rows)} figures compared, tolerance {args.tolerance:g} ps and the "
-          f"time constant of the clk net ({constants['clk']:.2f} ps) and of each input's net")
+    print(f"check_timing_model: {args.label}: {len(rows)} figures compared; tolerance: reading the tables between their "
+          f"points {bound:.2f} ps, the time constant of the clk net {constants['clk']:.2f} ps and of each input's net, "
+          f"the transitions at the pins, and an allowance of {args.tolerance:g} ps")
     print(f"  {'group':<14} {'figure':<9} {'worst difference':>17}  {'tolerance':>9}  where (model against sign-off)")
     for (group, kind), (where, ours, model, allowed) in sorted(worst.items()):
         print(f"  {group:<14} {kind:<9} {model - ours:>+14.2f} ps  {allowed:>6.2f} ps  {where}: {model:.2f} against "
               f"{ours:.2f} ps")
     if args.summary:
         Path(args.summary).write_text(json.dumps({
-            "label": args.label, "tolerance_ps": args.tolerance, "figures": len(rows), "failures": failures,
+            "label": args.label, "allowance_ps": args.tolerance, "interpolation_bound_ps": bound, "figures": len(rows),
+            "failures": failures,
             "clk_time_constant_ps": constants["clk"],
             "worst": [{"group": group, "figure": kind, "where": where, "signed_off_ps": ours, "model_ps": model,
                        "tolerance_ps": allowed} for (group, kind), (where, ours, model, allowed) in sorted(worst.items())]},

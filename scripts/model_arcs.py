@@ -58,6 +58,7 @@ class Arcs:
     loads: list = None
     ports: list = field(default_factory=list)
     clock_tree: dict = field(default_factory=dict)  # clock slew -> early rise, late rise, early fall, late fall
+    clock_mean: dict = field(default_factory=dict)  # clock slew -> mean early and mean late rise at the registers
     model_clock: dict = field(default_factory=dict)  # clock slew -> early and late rise at the model's clk pin, slew
     constraints: dict = field(default_factory=dict)  # input -> {(clock slew, data slew): setup r, f, hold r, f}
     delays: dict = field(default_factory=dict)  # output -> {(clock slew, load): 8 values}
@@ -119,8 +120,9 @@ def read(path):
                 arcs.ports.append(Port(fields[1], "input", float(fields[2]), fields[3] == "timed"))
             elif key == "output" and len(fields) == 3:
                 arcs.ports.append(Port(fields[1], "output", float(fields[2])))
-            elif key == "clock_tree" and len(fields) == 6:
-                arcs.clock_tree[point(fields[1])] = tuple(float(text) for text in fields[2:])
+            elif key == "clock_tree" and len(fields) == 8:
+                arcs.clock_tree[point(fields[1])] = tuple(float(text) for text in fields[2:6])
+                arcs.clock_mean[point(fields[1])] = (float(fields[6]), float(fields[7]))
             elif key == "model_clock" and len(fields) == 5:
                 arcs.model_clock[point(fields[1])] = (float(fields[2]), float(fields[3]), float(fields[4]))
             elif key == "pin_slew" and len(fields) == 6:
