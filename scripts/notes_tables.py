@@ -142,8 +142,8 @@ def clock_table(runs, log):
         rows.append([clock, f"{float(tree[index]):.1f}", f"{figures['clock_arrival_clk_func_SS_ns'] * 1000:.1f}",
                      f"{figures['clock_arrival_clk_func_FF_ns'] * 1000:.1f}",
                      f"{spread[index][0]} and +{spread[index][1]}", f"{figures['port_skew_ns'] * 1000:.1f}"])
-    header = ["Database", "Mean insertion at SS, no derate (own report)", "Mean arrival at SS, sign-off's derates",
-              "Mean arrival at FF, sign-off's derates", "Port registers from their mean (ps)", "Sign-off's port skew at SS"]
+    header = ["Database", "Mean insertion at SS, no derate (own report)", "Sign-off's mean arrival at SS",
+              "Sign-off's mean arrival at FF", "Port registers from their mean (ps)", "Sign-off's port skew at SS"]
     return list_table("", [12, 18, 18, 18, 18, 16], header, rows)
 
 
@@ -214,6 +214,9 @@ def main():
     parser.add_argument("--log", required=True, help="the run's make log")
     parser.add_argument("--ifu", required=True, help="the 880 MHz database's build folder")
     parser.add_argument("--eco915", required=True, help="the 915 MHz database's build folder")
+    parser.add_argument("--signoff-run", help="the run whose sign-off reports and log the clock and supply tables "
+                        "read, when not --run")
+    parser.add_argument("--signoff-commit", help="its commit")
     parser.add_argument("--views", default="views", help="the committed views")
     parser.add_argument("--notes", default="doc/integration.rst")
     args = parser.parse_args()
@@ -226,8 +229,10 @@ def main():
         notes = replace_block(notes, "views table", views_table(Path(args.views), runs), source)
         notes = replace_block(notes, "port figures", ports, source + " " + "; ".join(port_notes) + ".")
         notes = replace_block(notes, "model check", model_check_table(runs), source)
-        notes = replace_block(notes, "clock table", clock_table(runs, log), source)
-        notes = replace_block(notes, "supply table", supply_table(runs, log), source)
+        signoff_source = source if not args.signoff_run else \
+            f"Figures of run {args.signoff_run} at {args.signoff_commit or args.commit}."
+        notes = replace_block(notes, "clock table", clock_table(runs, log), signoff_source)
+        notes = replace_block(notes, "supply table", supply_table(runs, log), signoff_source)
     except (OSError, KeyError, model_arcs.ArcsError, NotesError) as error:
         print(f"notes_tables: FAIL: {error}")
         return 1
