@@ -25,6 +25,19 @@ repair now rebuffers on a routed database (RSZ-0074 is fixed at its cause), and 
 the balanced groups, which brought the registers on port paths back within the plan's 30 ps. Nothing is
 open in `signoff/pending`.
 
+**Release 1.3, in progress.** Its work has landed; its release run has not been made. The hand-off views
+are now checked against the signed-off databases and committed in `views/` (see Hand-off below):
+timing models with sign-off's derates and slew tables, a model check against each database at both
+corners, a scan view (SCANDEF) checked against the routed netlist, and `[[rebuilt]]` entries so that
+sign-off compares the committed views with the ones that `make signoff` now builds before it. The scan
+enable tree names its nets apart from its buffers, so the route and repair stages' SPEF reads no longer
+warn STA-1652, and the resizer's internal setup repair is called with named arguments and a guard on the
+installed OpenROAD. Run rehearsal-1, the release 1.3 flow from an empty build folder at 1991ffd, rebuilt
+release 1.2's 880 MHz database unchanged (final DEF equal line for line) and the same 915 MHz rounds.
+The release run, one `make signoff SIGNOFF_ARGS=--record NUM_CORES=10` from an empty build folder (about
+five hours here), then `--release` and the tag `v1.3`, is what remains; until it, the figures below are
+release 1.2's.
+
 What 1.2 changed against 1.1, on the signed-off databases: the 880 MHz database has 70 fewer cells
 (44,388 against 44,458), 9.3 um2 less cell area (6,998.3 against 7,007.6) and 0.1 mW more power on the
 workload (69.81 against 69.72 mW, estimate), since most paths had their slack at 1.092 ns without repair
@@ -87,8 +100,28 @@ the ECO extent, the plan's 450 ps of clock insertion and 30 ps at the port regis
 and the round's rebuffering on a routed database. DRC ran on 88 of the die's 437 windows, as sign-off
 draws them. Weaknesses that stay: the port registers pass the plan's 30 ps by 2.3 ps; the first store
 gate's group, 15.3 ps early at the tree stage, found no trim size; the route and repair stages' SPEF reads
-warn STA-1652 for scan-enable nets named like their buffers (renamed only in the final stage). Releases
+warn STA-1652 for scan-enable nets named like their buffers (renamed only in the final stage; named apart where they are made from 1991ffd on). Releases
 1.0 and 1.1 stay buildable from 622e63c and 6e93184.
+
+## Hand-off
+
+What a tile integration receives, for each database (`ifu` at 1.136 ns, `ifu_eco915` at 1.092 ns), is
+listed with its size in *Integration notes*, Views. Committed in `views/ifu/` and `views/ifu_eco915/`: the
+timing models (late and early, SS and FF), the abstract LEF, the SDC of both modes and the scan view;
+`views/README.md` names each view's generator and the run that made it (handoff-2, on release 1.2's
+databases, which the release 1.3 flow rebuilds unchanged). GDS, netlist and SPEF are rebuilt by `make`,
+never committed. `make signoff` builds each database's views before its sign-off, whose `rebuilt` check
+compares the committed ones with them.
+
+The model check (`make check-handoff`, run by `make signoff` for both databases) instantiates the models in
+a wrapper, drives and loads it as the functional constraints say, and compares every port's setup and hold
+constraint, clock to output and the clock tree with the database's own timing at SS and FF, each within a
+tolerance derived from the models' construction. In handoff-2 all 2,878 figures of each database passed at
+both corners; the worst was `dp_st_addr[0]`'s hold constraint, 4.24 ps under sign-off's at SS against a
+tolerance of 8.15 ps (the inputs with the longest nets, which the lumped pin load simplifies), and the
+rest within 3.2 ps. Release 1.2's models, read the same way, were up to 46 ps optimistic on setup and hold
+and put the earliest output valid 72 ps late. The check fails on a model with one arc moved, on a model
+written at the other period, on the other corner's model and on a missing one (`make test-check-model`).
 
 ## Layout of the repository
 
@@ -104,6 +137,7 @@ warn STA-1652 for scan-enable nets named like their buffers (renamed only in the
 | `scripts/` | own checks that sign-off does not make |
 | `doc/` | plan, interface, design review, verification, model checking |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
+| `views/` | the committed hand-off views of both databases, rebuilt and compared at sign-off |
 
 ## Tools
 
@@ -121,9 +155,12 @@ platform in `$FLOW_HOME`. The Murphi models need Debian's `rumur`.
 | `make cells` | synthesized cell count |
 | `make model` | the Murphi models (outside CI) |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed route, repair on the routed database, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off into `build/ifu/signoff`, the own checks and the hand-off views, then the two 915 MHz rounds and the same for the last round's database (`SIGNOFF_ARGS=--record` records both) |
+| `make signoff` | rebuilds to GDS, builds the hand-off views, runs the whole sign-off into `build/ifu/signoff` (its `rebuilt` check compares `views/ifu/`), the own checks and the views' checks, then the two 915 MHz rounds and the same for the last round's database, and last the views' checks against their bad inputs (`SIGNOFF_ARGS=--record` records both) |
 | `make eco915`, `make signoff-eco915` | the 915 MHz rounds, Vt swap and sizing into `build/ifu_eco915_1/` and buffering into `build/ifu_eco915/`; then each round's equivalence and frozen cells (`signoff/ifu_eco915_1.toml` with `--only equiv,frozen`), touched instances and SLVT share, and the whole sign-off (`signoff/ifu_eco915.toml`), own checks and views of the last |
-| `make handoff`, `make handoff-eco915` | hand-off views of each database in its `handoff/` folder: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and Liberty for the slow and fast corners |
+| `make handoff`, `make handoff-eco915` | hand-off views of each database in its `handoff/` folder: GDS, abstract LEF, netlist, SDC of both modes, SPEF and late and early timing models for the slow and fast corners, scan view; `make handoff-of HANDOFF_DIR=... HANDOFF_PERIOD=...` for a database already built |
+| `make check-handoff` | the model check at both corners and the scan view against the routed netlist (`HANDOFF_DIR`, `HANDOFF_PERIOD` for the 915 MHz database); `make test-check-model` and `make test-scan-view` show each failing on its bad inputs |
+| `python3 scripts/notes_tables.py --run ... --commit ... --log ... --ifu ... --eco915 ...` | the integration notes' generated tables from a release run |
+| `make test-repair-signature` | the guard on the resizer's setup repair arguments, against three bad inputs (in CI) |
 | `make check-pins`, `make pin-tables` | the routed pins against `flow/pins/ifu.pins`, and the integration notes' pin tables |
 | `make check-bumps` | the bump feed points in both sign-off configurations against the M9 straps |
 | `make test-routed-checks` | every own check of a routed database against its bad inputs |
