@@ -162,7 +162,7 @@ def supply_table(runs, log):
         vss = re.match(r"([0-9.]+) %", drops["drop/VSS"]).group(1)
         rows.append([clock, f"{float(vdd):.2f}%", f"{float(vss):.2f}%", f"{report['figures']['power_mw']:.2f} mW",
                      f"{float(idle[index][3]):.1f}% ({idle[index][1]} of {idle[index][2]} mW)"])
-    header = ["Database", "Static drop, VDD", "Static drop, VSS", "Power on the workload (TT)",
+    header = ["Database", "Static drop, VDD", "Static drop, VSS", "Power on the workload (TT, estimate)",
               "Idle against full load (own report)"]
     return list_table("", [14, 16, 16, 22, 32], header, rows)
 
