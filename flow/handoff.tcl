@@ -31,17 +31,44 @@ if {$step in {slow fast}} {
   exit
 }
 
+# write_sdc lists the derates of library cells in an order that changes from one session to the next,
+# so each run of such lines is put in the order of the cells' names; each cell keeps its own lines'
+# order. Every other line stays as written.
+proc write_sdc_ordered {path} {
+  write_sdc -no_timestamp $path
+  set file [open $path]
+  set lines [split [read -nonewline $file] "\n"]
+  close $file
+  set ordered {}
+  set run {}
+  foreach line [concat $lines [list ""]] {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells \{([^\}]*)\}\]$} $line -> cell]} {
+      lappend run [list $cell $line]
+      continue
+    }
+    foreach entry [lsort -index 0 $run] {
+      lappend ordered [lindex $entry 1]
+    }
+    set run {}
+    lappend ordered $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [lrange $ordered 0 end-1] "\n"]
+  puts $file ""
+  close $file
+}
+
 read_spef $out/ifu_slow.spef
 if {$step eq "shift"} {
   read_sdc $::env(SHIFT_SDC)
-  write_sdc -no_timestamp $out/sandgrouse_ifu_shift.sdc
+  write_sdc_ordered $out/sandgrouse_ifu_shift.sdc
   puts "handoff: shift mode constraints written to $out"
   exit
 }
 
 # the functional constraints as signed off, drivers included
 read_sdc $::env(FUNC_SDC)
-write_sdc -no_timestamp $out/sandgrouse_ifu_func.sdc
+write_sdc_ordered $out/sandgrouse_ifu_func.sdc
 write_abstract_lef -bloat_occupied_layers $out/sandgrouse_ifu.lef
 write_verilog $out/sandgrouse_ifu.v
 source flow/scan_view.tcl
