@@ -217,6 +217,8 @@ def main():
     parser.add_argument("--signoff-run", help="the run whose sign-off reports and log the clock and supply tables "
                         "read, when not --run")
     parser.add_argument("--signoff-commit", help="its commit")
+    parser.add_argument("--signoff-ifu", help="that run's 880 MHz build folder, when not --ifu")
+    parser.add_argument("--signoff-eco915", help="that run's 915 MHz build folder, when not --eco915")
     parser.add_argument("--views", default="views", help="the committed views")
     parser.add_argument("--notes", default="doc/integration.rst")
     args = parser.parse_args()
@@ -231,8 +233,9 @@ def main():
         notes = replace_block(notes, "model check", model_check_table(runs), source)
         signoff_source = source if not args.signoff_run else \
             f"Figures of run {args.signoff_run} at {args.signoff_commit or args.commit}."
-        notes = replace_block(notes, "clock table", clock_table(runs, log), signoff_source)
-        notes = replace_block(notes, "supply table", supply_table(runs, log), signoff_source)
+        signoff_runs = [("ifu", Path(args.signoff_ifu or args.ifu)), ("ifu_eco915", Path(args.signoff_eco915 or args.eco915))]
+        notes = replace_block(notes, "clock table", clock_table(signoff_runs, log), signoff_source)
+        notes = replace_block(notes, "supply table", supply_table(signoff_runs, log), signoff_source)
     except (OSError, KeyError, model_arcs.ArcsError, NotesError) as error:
         print(f"notes_tables: FAIL: {error}")
         return 1

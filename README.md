@@ -108,8 +108,8 @@ warn STA-1652 for scan-enable nets named like their buffers (renamed only in the
 What a tile integration receives, for each database (`ifu` at 1.136 ns, `ifu_eco915` at 1.092 ns), is
 listed with its size in *Integration notes*, Views. Committed in `views/ifu/` and `views/ifu_eco915/`: the
 timing models (late and early, SS and FF), the abstract LEF, the SDC of both modes and the scan view;
-`views/README.md` names each view's generator and the run that made it (handoff-2, on release 1.2's
-databases, which the release 1.3 flow rebuilds unchanged). GDS, netlist and SPEF are rebuilt by `make`,
+`views/README.md` names each view's generator and the run that made it (rehearsal-1, the release 1.3
+flow from an empty build folder, whose databases equal release 1.2's). GDS, netlist and SPEF are rebuilt by `make`,
 never committed. `make signoff` builds each database's views before its sign-off, whose `rebuilt` check
 compares the committed ones with them.
 
@@ -119,7 +119,7 @@ constraint, clock to output and the clock tree with the database's own timing at
 tolerance derived from the models' construction. In handoff-2 all 2,878 figures of each database passed at
 both corners; the worst was `dp_st_addr[0]`'s hold constraint, 4.24 ps under sign-off's at SS against a
 tolerance of 8.15 ps (the inputs with the longest nets, which the lumped pin load simplifies), and the
-rest within 3.2 ps. Release 1.2's models, read the same way, were up to 46 ps optimistic on setup and hold
+rest within 3.2 ps; rehearsal-1's databases gave the same figures. Release 1.2's models, read the same way, were up to 46 ps optimistic on setup and hold
 and put the earliest output valid 72 ps late. The check fails on a model with one arc moved, on a model
 written at the other period, on the other corner's model and on a missing one (`make test-check-model`).
 
