@@ -70,6 +70,12 @@ if {$step eq "shift"} {
 read_sdc $::env(FUNC_SDC)
 write_sdc_ordered $out/sandgrouse_ifu_func.sdc
 write_abstract_lef -bloat_occupied_layers $out/sandgrouse_ifu.lef
+set file [open $out/sandgrouse_ifu.lef]
+set abstract [read $file]
+close $file
+set file [open $out/sandgrouse_ifu.lef w]
+puts -nonewline $file "# Abstract of sandgrouse_ifu, written by write_abstract_lef in flow/handoff.tcl\n$abstract"
+close $file
 write_verilog $out/sandgrouse_ifu.v
 source flow/scan_view.tcl
 write_scan_view $out/sandgrouse_ifu.scandef

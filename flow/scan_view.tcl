@@ -125,7 +125,8 @@ proc write_scan_view {path} {
   # A failed trace must leave no view behind, so the old one goes first and the new one is
   # written only once every chain has been traced.
   file delete -force $path
-  set lines [list "VERSION 5.8 ;" "DIVIDERCHAR \"/\" ;" "BUSBITCHARS \"\[\]\" ;" \
+  set lines [list "# Scan chains of [$block getName] as stitched in its routed database, written by flow/scan_view.tcl" \
+    "VERSION 5.8 ;" "DIVIDERCHAR \"/\" ;" "BUSBITCHARS \"\[\]\" ;" \
     "DESIGN [$block getName] ;" "" "SCANCHAINS $chains ;" ""]
   for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [scan_view_trace $block $chain] entries inversions

@@ -56,6 +56,8 @@ def read_view(path):
             continue
 
         if state == "header":
+            if header == 0 and line.startswith("#"):
+                continue
             if line != HEADER[header]:
                 raise ViewError(f"{where} (expected {HEADER[header]!r})")
             header += 1

@@ -24,7 +24,8 @@ HANDOFF_DIR=folder HANDOFF_PERIOD=ps` on a database already built.
 
 Run rehearsal-1: the release 1.3 flow from an empty build folder on a clean checkout of 1991ffd
 (`make gds`, sign-off's parasitics, `make eco915`, NUM_CORES=10), then `make handoff-of` and
-`make check-handoff` at 80e6caf on its final databases, the 880 MHz one for `ifu/` at 1136 ps and the
+`make check-handoff` at 80e6caf on its final databases (the abstract and scan view written again once
+they gained a first line naming their writer), the 880 MHz one for `ifu/` at 1136 ps and the
 915 MHz one (after both rounds) for `ifu_eco915/` at 1092 ps. Both model checks passed at both corners and
 both scan views matched their netlists (runs/, *Release 1.3: hand-off views*).
 
