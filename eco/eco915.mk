@@ -52,18 +52,19 @@ $(ECO915_DIR)/stamps/eco915-$(ECO915_HASH): | $(ECO915_ROUND1_DIR)/stamps/eco915
 	$(call eco915_round,$(ECO915_DIR),$(ECO915_ROUND1_DIR)/final.odb,$(ECO915_ROUND1_DIR)/parasitics,buffer)
 	@touch $@
 
-# Each round is proved equal to the frozen netlist, with its own touched instances, frozen cells and SLVT
-# share. The last round gets its hand-off views, the whole sign-off at 1.092 ns (whose rebuilt check compares
-# the committed views with them), the limit on instances touched over both rounds, the own checks and the
-# views' checks.
+# Each round's database gets the whole sign-off at 1.092 ns against the same limits, its touched instances
+# and frozen cells checked, and the own checks. The last round also gets its hand-off views (built before
+# its sign-off, whose rebuilt check compares the committed views with them), the limit on instances
+# touched over both rounds and the views' checks.
 signoff-eco915: eco915
 	@failed=""; \
-	signoff run signoff/ifu_eco915_1.toml -j $(NUM_CORES) --only equiv,frozen --out $(ECO915_ROUND1_DIR)/signoff \
-	  || failed="$$failed round1_equiv"; \
+	signoff run signoff/ifu_eco915_1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO915_ROUND1_DIR)/signoff \
+	  || failed="$$failed round1_signoff"; \
 	python3 eco/check_eco.py --start $(BUILD_DIR)/final.odb --eco $(ECO915_ROUND1_DIR)/final.odb || failed="$$failed round1_check_eco"; \
 	! grep -H "STA-1652" $(ECO915_ROUND1_DIR)/logs/*.log $(ECO915_DIR)/logs/*.log | head -5 | grep . || failed="$$failed spef_names"; \
-	python3 scripts/slvt_share.py --odb $(ECO915_ROUND1_DIR)/final.odb --no-plan --work $(ECO915_ROUND1_DIR)/checks/slvt \
-	  || failed="$$failed round1_slvt"; \
+	$(MAKE) -k checks CHECKS_SIGNOFF_OUT=$(ECO915_ROUND1_DIR)/signoff CHECKS_DIR=$(ECO915_ROUND1_DIR)/checks \
+	  IDLE_PERIODS=1.092 SLVT_ARGS=--no-plan || failed="$$failed round1_checks"; \
+	$(MAKE) check-pins PINS_DB=$(ECO915_ROUND1_DIR)/final.odb || failed="$$failed round1_pins"; \
 	$(MAKE) handoff-eco915 || failed="$$failed handoff"; \
 	signoff run signoff/ifu_eco915.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO915_DIR)/signoff || failed="$$failed signoff"; \
 	python3 eco/check_eco.py --start $(ECO915_ROUND1_DIR)/final.odb --eco $(ECO915_DIR)/final.odb || failed="$$failed round2_check_eco"; \

@@ -203,6 +203,10 @@ class StartedLists:
 
 # local memory
 
+# Memory port ready rises in cycle r+3, r the first cycle in which rst_n is sampled high again.
+MEMORY_READY_AFTER_RESET = 3
+
+
 class MemoryPorts:
     """The two load ports and the store port, cycle by cycle.
 
@@ -213,15 +217,18 @@ class MemoryPorts:
     returns three cycles after it issues, which is cycle t+4 without a conflict.
     """
 
-    def __init__(self, image=None):
+    def __init__(self, image=None, ready_from=0):
         self.memory = dict(image or {})
+        self.ready_from = ready_from  # no port is ready before this cycle
         self.bank_issue = [-1] * BANKS
         self.port_issue = [-1] * 3
         self.queued = [[] for _ in range(3)]  # issue cycles of taken requests
         self.cycle = 0
 
     def ready(self, port):
-        """High when fewer than two requests taken before this cycle issue after it."""
+        """High from cycle ready_from when fewer than two requests taken before this cycle issue after it."""
+        if self.cycle < self.ready_from:
+            return False
         return sum(1 for issue in self.queued[port] if issue > self.cycle) < 2
 
     def take(self, port, address, data=None):

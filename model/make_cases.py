@@ -167,8 +167,8 @@ class Script:
                 gapped[port].append((max(0, cycle - start), address, data))
         self.memory_streams(gapped)
 
-    def memory_streams(self, streams):
-        model = ref.MemoryPorts(self.image)
+    def memory_streams(self, streams, ready_from=0):
+        model = ref.MemoryPorts(self.image, ready_from)
         results = model.run(streams)
         self.add(MEM_BEGIN, a=4000)
         merged = []
@@ -1495,7 +1495,33 @@ def reset():
     script.add(EXPECTED_DONE, a=600)
     script.redirect(0, ref.OP_HALT, 0)
     script.config_wait()
+
+    # memory requests presented from the first cycle after resets of several lengths
+    reset_memory(script)
     return script
+
+
+def reset_memory(script):
+    """Resets of one, two and five cycles, each followed by a load and a store presented from the first
+    cycle after it and held until taken, then the loaded and the stored words read back."""
+    rng = script.random
+    script.phase()
+    image = random_words(rng, DATA_BASE >> 3, 64)
+    script.store_image(image)
+    for round_number, low_cycles in enumerate((1, 2, 5)):
+        script.phase()
+        script.add(RESET, a=low_cycles)
+        script.registers.reset()
+        # the phase begins in cycle r+1, so the ports are ready from its cycle MEMORY_READY_AFTER_RESET - 1
+        load_word = (DATA_BASE >> 3) + rng.randrange(64)
+        store_word = (DATA_BASE >> 3) + rng.randrange(64)
+        if round_number == 1:
+            store_word = load_word  # the load is ordered before the store of the same cycle
+        value = rng.getrandbits(64)
+        script.memory_streams([[(0, load_word, None)], [], [(0, store_word, value)]],
+                              ready_from=ref.MEMORY_READY_AFTER_RESET - 1)
+        script.memory_streams([[(0, store_word, None)], [(0, load_word, None)], []])
+        script.add(MEM_WAIT, a=2000)
 
 
 def single():

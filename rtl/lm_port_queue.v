@@ -2,12 +2,14 @@
 // so that the bank request mux reads it straight from registers. Each entry keeps its bank one-hot
 // and a mask of the other ports' queue positions that held an older request to the same bank when
 // it was taken, and it issues once that mask is clear. Ready is registered and counts the issue
-// that the first entry makes in the same cycle.
+// that the first entry makes in the same cycle. It is cleared from the reset entry register, one
+// cycle before the queue itself, so that no request is taken in a cycle whose end clears the queue.
 module lm_port_queue #(
   parameter PAYLOAD_WIDTH = 8
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
+  input  wire                     rst_entry_n,
   input  wire                     scan_en,
 
   input  wire                     req_valid,
@@ -144,7 +146,7 @@ module lm_port_queue #(
     end
     else begin
       valid <= valid_next;
-      ready <= ready_next;
+      ready <= ready_next & rst_entry_n;
     end
   end
 

@@ -6,6 +6,7 @@
 module lm_top (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         rst_entry_n,
   input  wire         scan_en,
 
   // datapath memory ports
@@ -66,6 +67,7 @@ module lm_top (
   lm_port_queue #(.PAYLOAD_WIDTH(8)) u_ld0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_entry_n     (rst_entry_n),
     .scan_en         (scan_en),
     .req_valid       (dp_ld0_valid),
     .req_bank        (dp_ld0_addr[3:0]),
@@ -86,6 +88,7 @@ module lm_top (
   lm_port_queue #(.PAYLOAD_WIDTH(8)) u_ld1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_entry_n     (rst_entry_n),
     .scan_en         (scan_en),
     .req_valid       (dp_ld1_valid),
     .req_bank        (dp_ld1_addr[3:0]),
@@ -106,6 +109,7 @@ module lm_top (
   lm_port_queue #(.PAYLOAD_WIDTH(72)) u_st (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_entry_n     (rst_entry_n),
     .scan_en         (scan_en),
     .req_valid       (dp_st_valid),
     .req_bank        (dp_st_addr[3:0]),

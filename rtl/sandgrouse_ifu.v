@@ -174,6 +174,7 @@ module sandgrouse_ifu #(
   lm_top u_lm (
     .clk            (clk),
     .rst_n          (rst_lm_n),
+    .rst_entry_n    (rst_entry_n),
     .scan_en        (scan_en),
     .dp_ld0_valid   (dp_ld0_valid),
     .dp_ld0_ready   (dp_ld0_ready),

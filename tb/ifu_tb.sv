@@ -243,6 +243,11 @@ module ifu_tb;
       fail($sformatf("outputs (ld0 ld1 st ready, ld0 ld1 rvalid, dec, issue, fab out valid, in credit) %09b in reset",
                      outputs));
     end
+    // no memory port takes a request from the first cycle its queue is in reset
+    if (reset_known && cycle == reset_low + 2 && {dp_ld0_ready, dp_ld1_ready, dp_st_ready} != 0) begin
+      fail($sformatf("memory port ready (ld0 ld1 st) %03b in cycle t+2, while the queues are in reset",
+                     {dp_ld0_ready, dp_ld1_ready, dp_st_ready}));
+    end
     if (cycle >= reset_low + 2 && fab_link_rst_n != !link_reset_expected(cycle)) begin
       fail($sformatf("fab_link_rst_n is %0d, rst_n low from cycle %0d, high from %0d", fab_link_rst_n, reset_low,
                      reset_high));
