@@ -247,7 +247,8 @@ Reset
 ``rst_n`` is registered once where it enters the block and once more in each unit. When ``rst_n`` is
 first sampled low in cycle t, the units are in reset from cycle t+2. When ``rst_n`` is first sampled
 high again in cycle r, the units leave reset at the start of cycle r+2 and work normally from then on.
-There is only one clock, so every unit of the block resets together.
+``rst_n`` low in a single sampled cycle is a complete reset. There is only one clock, so every unit of the
+block resets together.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +256,11 @@ There is only one clock, so every unit of the block resets together.
 
    * - Interface
      - Behaviour in reset and after it
-   * - All ready, valid and credit outputs
-     - Low from cycle t+3 until the units leave reset. Ready outputs rise in cycle r+3 at the earliest.
+   * - Memory port ready (``dp_ld0_ready``, ``dp_ld1_ready``, ``dp_st_ready``)
+     - Low from cycle t+2 to cycle r+2, so no request is taken while the queues are in reset. Memory port
+       ready rises in cycle r+3.
+   * - All valid and credit outputs
+     - Low from cycle t+3 until the units leave reset.
    * - ``fab_link_rst_n``
      - Low from cycle t+2 to cycle r+1, high from cycle r+2. The router must hold its end of the link in reset
        while it is low. The ingress takes words in every cycle in which ``fab_link_rst_n`` is high.
@@ -264,8 +268,8 @@ There is only one clock, so every unit of the block resets together.
      - A packet in progress is dropped. Both credit counters reset to the other side's buffer depth (4 words),
        so no credit crosses the link at reset release. Egress words not yet sent are dropped.
    * - Memory ports
-     - Queued requests and loads in flight are dropped and get no ``rvalid``. Stores not yet written to their
-       bank are lost. Memory contents are kept.
+     - Queued requests and loads in flight are dropped and get no ``rvalid``. Stores that have not issued by
+       cycle t+2 are lost. Memory contents are kept.
    * - Fetch
      - All threads become idle and every bundle in flight is dropped. The instruction cache is invalidated.
    * - Descriptors
@@ -274,8 +278,8 @@ There is only one clock, so every unit of the block resets together.
    * - Configuration registers
      - Take their reset values (see `Registers`_).
 
-A request that the datapath presents in the first cycle after reset (cycle r+1 or r+2) is not taken,
-since ready is still low, and it must be held until ready rises.
+A request that the datapath presents in the first cycles after reset (cycle r+1 or r+2) is not taken,
+since ready is still low, and it must be held until ready rises in cycle r+3.
 
 Flow control with a registered ready
 ====================================
@@ -294,8 +298,8 @@ three free places, because a bundle or issue can then still arrive in that cycle
 two.
 
 The memory request ports use plain valid and ready. A request transfers in a cycle in which both its
-valid and its ready are high. Ready comes from a register, so it is high in cycle t exactly when the
-port's two-entry queue has room for a request at the end of cycle t. The datapath can hold valid high
+valid and its ready are high. Outside reset, ready comes from a register and is high in cycle t exactly
+when the port's two-entry queue has room for a request at the end of cycle t. The datapath can hold valid high
 with the request unchanged for as long as ready is low.
 
 Local memory
@@ -344,7 +348,8 @@ Results where requests meet
        ``DLIST_COUNT`` or invalidates the instruction cache.
    * - Fill against a store to code already in the instruction cache
      - The cache is not coherent with stores. A cached line keeps its old content until a write of
-       ``CONTROL`` invalidates the cache.
+       ``CONTROL`` invalidates the cache. A write of ``CONTROL`` also invalidates a line whose fill is under
+       way.
 
 Throughput: with no bank conflicts the block takes a load on each load port and a store in every cycle.
 
@@ -380,7 +385,10 @@ and decode must drop it. The operations are:
      - Reserved. Acts as halt.
 
 A waiting thread wakes when ``fab_chan_ready`` of its channel is high. The input is a level, so a channel
-that is already high when the wait is taken wakes the thread at once, and no wake-up is lost. A redirect
+that is already high when the wait is taken wakes the thread at once, and no wake-up is lost. A waiting
+thread whose channel is high in cycle c, no earlier than the cycle in which its wait is taken, runs from
+cycle c+2. A redirect for it presented in cycle c+1 or later is taken, and one presented earlier is
+ignored. A redirect
 for a thread that waits on a miss is taken as usual. The fill completes and installs its line, and the
 thread then fetches from the new address.
 
@@ -462,7 +470,8 @@ a BF16 read at 0x7FC0 of length 40 and stride 2 ends at 0x800F, which is an erro
 A descriptor is an error when its length is 0 (code 1), its end is above 0x7FFF (code 2, which includes a
 base above 0x7FFF), or its thread field differs from the list's thread (code 3). The first of these in
 that order gives the code. An error descriptor is not issued. Its thread goes to the fault state with the
-code in ``THREAD_STATE``, its list is cleared and its slots emptied. An error is acted on only when its
+code in ``THREAD_STATE``, its list is cleared (``DLIST_COUNT`` reads 0, and ``DLIST_ADDR`` is undefined
+until written) and its slots emptied. An error is acted on only when its
 descriptor reaches the thread's own slot, so every descriptor ahead of it in the list issues first. Reads of
 descriptors after it that are already under way are dropped when they return, and no descriptor after it
 issues.
@@ -502,8 +511,9 @@ Retire and read ports
 ---------------------
 
 A retire sampled in cycle t frees its entry at the end of cycle t+1. From cycle t+2 the entry no longer
-counts for hazards or for the reservation, and an issue decided in cycle t+2 can reuse it. A retire of an
-entry that is not valid, or of an index of ``DESC_ENTRIES`` or above, is ignored.
+counts for hazards or for the reservation, and an issue decided in cycle t+2 can reuse it. A retire
+sampled in cycle t is ignored unless its entry is valid in cycles t and t+1, and a retire of an index of
+``DESC_ENTRIES`` or above is ignored.
 
 A read port samples its index in cycle t and shows in cycle t+2 the content of that entry as it stands in
 cycle t+1. A read port shows 0 for an entry that is free in cycle t+1 and for an index of ``DESC_ENTRIES`` or
@@ -518,8 +528,7 @@ in cycle 11 shows 0 in cycle 13.
    * - Case
      - Outcome
    * - Issue and retire of one entry
-     - A retired entry is free for issues decided two cycles after the retire is sampled. A retire cannot
-       free an entry in the cycle in which it is written.
+     - A retired entry is free for issues decided two cycles after the retire is sampled.
    * - Two candidates for one free entry
      - Only one descriptor issues in a cycle.
    * - Dependent descriptors of one thread or of two threads
@@ -576,7 +585,8 @@ Threads
 A start (``THREAD_STATE`` write with bit 0) puts the thread in the running state at ``THREAD_START``, from
 any state, and clears its fault code. A halt (bit 1) makes it idle, and wins over a start in the same
 write. In one cycle a descriptor error wins over a redirect, which wins over a configuration command to
-the same thread. Descriptor prefetch and issue go on in every state but fault.
+the same thread, and the command that loses is dropped. No bundle of a thread's earlier stream is
+presented after the reply to a read that follows its halt or start, or that shows its fault. Descriptor prefetch and issue go on in every state but fault.
 
 Configuration
 =============
@@ -611,13 +621,14 @@ Packets
 
 A write is a header followed by one data word. A read is a header alone, and the block replies with a
 header of op 3, the same tag and address, followed by the data word. Replies leave in the order of their
-reads. A header with op 0 or 3 is dropped as a one-word packet and counted in ``STATUS``. A write to an
+reads. Packets act in arrival order, so a read returns the value of every earlier write. A header with
+op 0 or 3 is dropped as a one-word packet and counted in ``STATUS``. A write to an
 unmapped or read-only address is ignored, and a read of one returns 0.
 
 Registers
 ---------
 
-Thread registers stand at 0x010 + 4 x thread + offset.
+Thread registers stand at 0x010 + 4 x thread + offset. Bits outside the listed fields read 0.
 
 .. list-table::
    :header-rows: 1
@@ -653,12 +664,14 @@ Thread registers stand at 0x010 + 4 x thread + offset.
      - ``THREAD_STATE``
      - RW
      - 0
-     - Write: [0] start, [1] halt. Read: [1:0] state, [5:4] fault code, [12:8] wait channel.
+     - Write: [0] start, [1] halt. Read: [1:0] state, [5:4] fault code, kept until a start, [12:8]
+       channel of the last wait.
    * - +2
      - ``DLIST_ADDR``
      - RW
      - 0
-     - [14:4] byte address of the next descriptor to read. Other bits read 0.
+     - [14:4] byte address of the next descriptor to read. Other bits read 0. The address wraps from
+       0x7FF0 to 0x0000.
    * - +3
      - ``DLIST_COUNT``
      - RW
@@ -666,7 +679,7 @@ Thread registers stand at 0x010 + 4 x thread + offset.
      - [15:0] descriptors left to read. A write sets it.
 
 Writes to ``DLIST_ADDR`` or ``DLIST_COUNT`` while the count is not 0 take effect for the next read, and a
-read already under way completes with the old address.
+read already under way, including one that waits for free banks, completes with the old address.
 
 Idle
 ====
@@ -675,7 +688,8 @@ The block is idle when every thread waits on a fabric channel, every descriptor 
 no configuration packet is under way. The clock keeps running. The neighbours are quiet then too. The
 datapath presents no load or store, reads no new register file entry and retires none, the decoder sends
 no redirect, and the router sends no word, though it may return credits. Each keeps the last value on its
-address, data and index ports.
+address, data and index ports. These are the conditions of the idle power figure. A request made in idle
+is served as usual.
 
 In idle only the control state stays clocked: the thread states, the fabric link's pointers and credit
 counters and its credit output register, the valid, age and ready bits of the memory port queues, the

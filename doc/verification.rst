@@ -59,7 +59,8 @@ the run. The script also requires the buffer to have filled a given number of ti
 fell in the middle of a burst.
 
 Around reset the top level checks that every ready, valid and credit output is low from cycle t+3 through
-cycle r+2 and that ``fab_link_rst_n`` is low exactly from t+2 to r+1. The router end resets with
+cycle r+2, that every memory port ready is low in cycle t+2 as well, and that ``fab_link_rst_n`` is low
+exactly from t+2 to r+1. The router end resets with
 ``fab_link_rst_n``. A watchdog stops any run at 200,000 cycles, and every wait in a script has its own
 time limit. The local memory is filled only through the store port, so the runs hold from a random start
 of every register and memory, as gate-level simulation starts them.
@@ -159,7 +160,10 @@ Runs
        again and every data word is read back. A fourth reset comes while every thread waits and every unit
        gate is closed, after new code was stored over cached lines, list addresses were written and three
        packets were dropped. Afterwards every ``THREAD_START``, ``THREAD_STATE``, ``DLIST_ADDR`` and
-       ``STATUS`` must read its reset value, and a started thread must fetch the new code.
+       ``STATUS`` must read its reset value, and a started thread must fetch the new code. Last come resets of
+       1, 2 and 5 cycles with the memory ports quiet, each followed by a load and a store presented from cycle
+       r+1 and held until taken. The model gives their take in cycle r+3 and the load's return in r+7, and
+       both words are read back.
      - R8, reset behind closed unit gates
      -
    * - ``random`` seeds 1 to 3
