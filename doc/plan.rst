@@ -250,7 +250,8 @@ The rounds
 Each round starts from the previous round's routed database (round 1 from the signed-off 880 MHz
 database) and its extracted parasitics, repairs setup at 1.092 ns with 10 ps of margin and then hold with
 5 ps, legalizes only the cells that it resized or added, and routes again only the nets whose pins
-changed or moved. Round 1 swaps Vt and sizes. Round 2 buffers what round 1 could not mend. This is the
+changed or moved. Each round's database is signed off whole at 1.092 ns against the same limits. Round 1
+swaps Vt and sizes. Round 2 buffers what round 1 could not mend. This is the
 order in which a timing ECO is usually done, because each step disturbs more of the routed database
 than the one before.
 

@@ -156,7 +156,7 @@ platform in `$FLOW_HOME`. The Murphi models need Debian's `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed route, repair on the routed database, fill and GDS |
 | `make signoff` | rebuilds to GDS, builds the hand-off views, runs the whole sign-off into `build/ifu/signoff` (its `rebuilt` check compares `views/ifu/`), the own checks and the views' checks, then the two 915 MHz rounds and the same for the last round's database, and last the views' checks against their bad inputs (`SIGNOFF_ARGS=--record` records both) |
-| `make eco915`, `make signoff-eco915` | the 915 MHz rounds, Vt swap and sizing into `build/ifu_eco915_1/` and buffering into `build/ifu_eco915/`; then each round's equivalence and frozen cells (`signoff/ifu_eco915_1.toml` with `--only equiv,frozen`), touched instances and SLVT share, and the whole sign-off (`signoff/ifu_eco915.toml`), own checks and views of the last |
+| `make eco915`, `make signoff-eco915` | the 915 MHz rounds, Vt swap and sizing into `build/ifu_eco915_1/` and buffering into `build/ifu_eco915/`; then for each round's database the whole sign-off at 1.092 ns (`signoff/ifu_eco915_1.toml`, `signoff/ifu_eco915.toml`), touched instances, own checks and pins, and the views of the last |
 | `make handoff`, `make handoff-eco915` | hand-off views of each database in its `handoff/` folder: GDS, abstract LEF, netlist, SDC of both modes, SPEF and late and early timing models for the slow and fast corners, scan view; `make handoff-of HANDOFF_DIR=... HANDOFF_PERIOD=...` for a database already built |
 | `make check-handoff` | the model check at both corners and the scan view against the routed netlist (`HANDOFF_DIR`, `HANDOFF_PERIOD` for the 915 MHz database); `make test-check-model` and `make test-scan-view` show each failing on its bad inputs |
 | `python3 scripts/notes_tables.py --run ... --commit ... --log ... --ifu ... --eco915 ...` | the integration notes' generated tables from a release run |
