@@ -465,7 +465,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered once at entry and once more in each unit, so
 every unit leaves reset in the same cycle. While reset is asserted and until the units leave reset, every
-ready, valid and credit output is low. The block drives ``fab_link_rst_n``, a registered copy of its reset
+ready, valid and credit output is low. The memory port queues clear their ready from the entry register,
+one cycle before the queues themselves, so that no request is taken in the cycle whose end clears them. The block drives ``fab_link_rst_n``, a registered copy of its reset
 with the units' timing, so that the router's end of the configuration link resets with it.
 
 Timing across the hierarchy
