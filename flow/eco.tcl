@@ -2,12 +2,13 @@
 # typical-corner clock-pin slew, nets over the slew limit, and hold at every corner. Only the changed
 # cells move, and only the nets whose pins changed or moved are routed again (flow/eco_route.tcl).
 # A moved leaf changes its sinks' clock, which the old parasitics don't show, so hold is then
-# repaired in a second pass on the routed and extracted result of the first.
+# repaired in a second pass on the routed and extracted result of the first. A pass whose routed and
+# extracted result misses hold is followed by another on that result (flow/eco.sh), up to the third.
 source flow/setup.tcl
 source flow/report.tcl
 source flow/report_tree.tcl
 set pass $::env(ECO_PASS)
-set start [dict get {first route second eco} $pass]
+set start [expr {$pass eq "first" ? "route" : "eco"}]
 read_db $::env(BUILD_DIR)/$start.odb
 set_repair_cells
 set_parasitics
