@@ -25,18 +25,42 @@ repair now rebuffers on a routed database (RSZ-0074 is fixed at its cause), and 
 the balanced groups, which brought the registers on port paths back within the plan's 30 ps. Nothing is
 open in `signoff/pending`.
 
-**Release 1.3, in progress.** Its work has landed; its release run has not been made. The hand-off views
-are now checked against the signed-off databases and committed in `views/` (see Hand-off below):
-timing models with sign-off's derates and slew tables, a model check against each database at both
-corners, a scan view (SCANDEF) checked against the routed netlist, and `[[rebuilt]]` entries so that
-sign-off compares the committed views with the ones that `make signoff` now builds before it. The scan
-enable tree names its nets apart from its buffers, so the route and repair stages' SPEF reads no longer
-warn STA-1652, and the resizer's internal setup repair is called with named arguments and a guard on the
-installed OpenROAD. Run rehearsal-1, the release 1.3 flow from an empty build folder at 1991ffd, rebuilt
-release 1.2's 880 MHz database unchanged (final DEF equal line for line) and the same 915 MHz rounds.
-The release run, one `make signoff SIGNOFF_ARGS=--record NUM_CORES=10` from an empty build folder (about
-five hours here), then `--release` and the tag `v1.3`, is what remains; until it, the figures below are
-release 1.2's.
+**Release 1.2 has a fault in reset.** Its memory ports take a request presented in cycle t+2 of a reset
+(t the first cycle with `rst_n` sampled low) and clear it at the end of that cycle, so a load taken then
+gets no `rvalid` and a store is not written. The requirements forbid a port to accept a transfer while
+the logic behind it is in reset. Release 1.3 mends it (below); a tile built on release 1.2 must not
+present memory requests in the cycles from t+2 to r+2 of a reset.
+
+**Release 1.3, in progress.** Its work has landed; its release run is half made, and until it ends the
+figures below are release 1.2's. Against 1.2:
+
+- RTL: memory port ready is cleared from the reset entry register, so it is low from cycle t+2 to r+2 and
+  rises in r+3 for every reset length (`rtl/lm_port_queue.v`). The bench fails a run whose memory port
+  ready is high in cycle t+2, and the reset case gained resets of 1, 2 and 5 cycles with a load and a
+  store presented from cycle r+1 and taken in r+3; it fails on release 1.2's RTL.
+- Sign-off: each 915 MHz round's database gets the whole sign-off at 1.092 ns against the same limits
+  (`signoff/ifu_eco915_1.toml` now holds the same items as the last round's, without hand-off views),
+  with the project's own checks.
+- Flow: the repair stage on the routed database repairs hold again on its routed and extracted result
+  while that misses hold, up to a third pass.
+- Hand-off views checked against the databases and committed in `views/` (see Hand-off below): timing
+  models with sign-off's derates and slew tables, a model check against each database at both corners,
+  a scan view (SCANDEF) checked against the routed netlist, and `[[rebuilt]]` entries so that sign-off
+  compares the committed views with the ones that `make signoff` builds before it. The scan enable tree
+  names its nets apart from its buffers (no STA-1652 warning), and the resizer's setup repair is called
+  with named arguments and a guard on the installed OpenROAD.
+- Documents: the interface's reset table, waits, threads, packets, registers, retires, fills and idle
+  conditions are settled in its words, and the integration notes' receiver rule after ready falls.
+
+The release run is a new layout from the mended RTL in two parts in one build folder (runs/, *Release
+1.3: memory port ready*). The first part builds the databases, sign-off's parasitics and the views of
+both databases (`make handoff`, `signoff run signoff/ifu.toml --only parasitics --out
+build/ifu/signoff`, `make handoff-eco915`); the views are committed; then `make signoff
+SIGNOFF_ARGS=--record` at that commit rebuilds no database and signs off the 880 MHz database and both
+rounds' databases, then `--release` and the tag `v1.3`. Run clean-6 (bbb6356) stopped at the repair
+stage with hold at FF of -13.1 ps on the flow's extraction, which fc21700 mends; run clean-7 (fc21700, in
+clean-6's folder) repaired it to +5.6 ps and built the 880 MHz views, which passed the model check and the
+scan view check, and ran the 915 MHz rounds. The second part has not been run.
 
 What 1.2 changed against 1.1, on the signed-off databases: the 880 MHz database has 70 fewer cells
 (44,388 against 44,458), 9.3 um2 less cell area (6,998.3 against 7,007.6) and 0.1 mW more power on the
@@ -52,12 +76,14 @@ carried the cost of 1.092 ns in its 880 MHz database.
 
 ## Targets and results
 
-Figures are from run clean-5, a `make signoff SIGNOFF_ARGS=--record NUM_CORES=10` from an empty build
+Figures are release 1.2's, on its RTL with the reset fault above, from run clean-5, a `make signoff SIGNOFF_ARGS=--record NUM_CORES=10` from an empty build
 folder on a clean checkout of a3dfb07: route-7 and its sign-off signoff-10, round 1 eco915-4 with its
 equivalence and frozen-cell checks, and round 2 eco915-5, whose database is `ifu_eco915`, with its
 sign-off signoff915-5. The commit tagged `v1.2` differs from a3dfb07 only in the README, `runs/`, `doc/`
 and the text of `signoff/pending`, none of which a stage reads. Power rests on the SRAMs' typical-only
-model, so it is an estimate.
+model, so it is an estimate. On the mended RTL (bbb6356) the bench, coverage and mutant sign-off gave
+bench 15 of 15 items, coverage 3 of 3 and mutants 27 of 30 and 19 of 20 in control, with the same
+survivors (own scratch folder; runs/, *Release 1.3: memory port ready*); its layout is not yet signed off.
 
 | Target | Specification | 880 MHz database (route-7) | 915 MHz database (eco915-5, after both rounds) |
 |---|---|---|---|
@@ -100,7 +126,7 @@ the ECO extent, the plan's 450 ps of clock insertion and 30 ps at the port regis
 and the round's rebuffering on a routed database. DRC ran on 88 of the die's 437 windows, as sign-off
 draws them. Weaknesses that stay: the port registers pass the plan's 30 ps by 2.3 ps; the first store
 gate's group, 15.3 ps early at the tree stage, found no trim size; the route and repair stages' SPEF reads
-warn STA-1652 for scan-enable nets named like their buffers (renamed only in the final stage; named apart where they are made from 1991ffd on). Releases
+warn STA-1652 for scan-enable nets named like their buffers (renamed only in the final stage; named apart where they are made from 1991ffd on); its memory ports take and lose a request presented in cycle t+2 of a reset (mended from bbb6356); and its first round's database was proved equal and frozen but not signed off whole at 1.092 ns. Releases
 1.0 and 1.1 stay buildable from 622e63c and 6e93184.
 
 ## Hand-off
@@ -155,7 +181,7 @@ platform in `$FLOW_HOME`. The Murphi models need Debian's `rumur`.
 | `make cells` | synthesized cell count |
 | `make model` | the Murphi models (outside CI) |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed route, repair on the routed database, fill and GDS |
-| `make signoff` | rebuilds to GDS, builds the hand-off views, runs the whole sign-off into `build/ifu/signoff` (its `rebuilt` check compares `views/ifu/`), the own checks and the views' checks, then the two 915 MHz rounds and the same for the last round's database, and last the views' checks against their bad inputs (`SIGNOFF_ARGS=--record` records both) |
+| `make signoff` | rebuilds to GDS, builds the hand-off views, runs the whole sign-off into `build/ifu/signoff` (its `rebuilt` check compares `views/ifu/`), the own checks and the views' checks, then the two 915 MHz rounds with the whole sign-off and own checks of each round's database and the views and their checks of the last, and last the views' checks against their bad inputs (`SIGNOFF_ARGS=--record` records both) |
 | `make eco915`, `make signoff-eco915` | the 915 MHz rounds, Vt swap and sizing into `build/ifu_eco915_1/` and buffering into `build/ifu_eco915/`; then for each round's database the whole sign-off at 1.092 ns (`signoff/ifu_eco915_1.toml`, `signoff/ifu_eco915.toml`), touched instances, own checks and pins, and the views of the last |
 | `make handoff`, `make handoff-eco915` | hand-off views of each database in its `handoff/` folder: GDS, abstract LEF, netlist, SDC of both modes, SPEF and late and early timing models for the slow and fast corners, scan view; `make handoff-of HANDOFF_DIR=... HANDOFF_PERIOD=...` for a database already built |
 | `make check-handoff` | the model check at both corners and the scan view against the routed netlist (`HANDOFF_DIR`, `HANDOFF_PERIOD` for the 915 MHz database); `make test-check-model` and `make test-scan-view` show each failing on its bad inputs |
