@@ -60,7 +60,14 @@ SIGNOFF_ARGS=--record` at that commit rebuilds no database and signs off the 880
 rounds' databases, then `--release` and the tag `v1.3`. Run clean-6 (bbb6356) stopped at the repair
 stage with hold at FF of -13.1 ps on the flow's extraction, which fc21700 mends; run clean-7 (fc21700, in
 clean-6's folder) repaired it to +5.6 ps and built the 880 MHz views, which passed the model check and the
-scan view check, and ran the 915 MHz rounds. The second part has not been run.
+scan view check. Sign-off of that 880 MHz database (signoff-11, own scratch folder) passed 29 checks and
+failed only `rebuilt`, since `views/` still holds release 1.2's views: setup +20.1 ps at SS, hold +5.6 ps
+at FF, port register skew 50.4 ps against sign-off's 56.8 (release 1.2: 30.9). Both 915 MHz rounds of
+clean-7 reported +10 ps at 1.092 ns on their repair's estimate and missed setup by 20.8 and 20.9 ps on
+their routed extraction (`dec_bundle` paths through a 78-load net whose wires no round changed), so
+neither round's database would pass the 915 MHz sign-off. The rounds must be judged and repaired again on
+their extraction before the second part runs; until then `views/` and the figures below stay release
+1.2's.
 
 What 1.2 changed against 1.1, on the signed-off databases: the 880 MHz database has 70 fewer cells
 (44,388 against 44,458), 9.3 um2 less cell area (6,998.3 against 7,007.6) and 0.1 mW more power on the
