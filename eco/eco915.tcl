@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/report_tree.tcl
+source eco/vt_swap.tcl
 read_db $::env(ECO_START_DB)
 set_repair_cells
 set_parasitics
@@ -49,6 +50,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_setup_routed $::env(ECO915_SETUP_MARGIN_PS) $::env(ECO915_MOVES)
+# The repair times each net that it touched from its Steiner tree, which for a long net whose wires
+# stay as they were is far shorter than the extraction. In size mode no net gains or loses a pin, so
+# the extraction read again is true of every net; the round is judged on it, and the paths still short
+# get Vt swaps, which keep it true.
+if {$::env(ECO915_MOVES) eq "size"} {
+  read_spef -corner slow $::env(ECO_SLOW_SPEF)
+  read_spef -corner fast $::env(ECO_FAST_SPEF)
+  report_endpoints eco915_after_setup_repair $::env(ECO915_SETUP_MARGIN_PS)
+  puts "eco915: [swap_vt_on_extraction $::env(ECO915_SETUP_MARGIN_PS) 400] Vt swaps judged on the extraction"
+}
 repair_timing -hold -hold_margin $::env(ECO915_HOLD_MARGIN_PS) -setup_margin 0 \
   -max_buffer_percent $::env(ECO915_BUFFER_PERCENT)
 report_endpoints eco915_after_repair $::env(ECO915_SETUP_MARGIN_PS)
