@@ -65,9 +65,11 @@ failed only `rebuilt`, since `views/` still holds release 1.2's views: setup +20
 at FF, port register skew 50.4 ps against sign-off's 56.8 (release 1.2: 30.9). Both 915 MHz rounds of
 clean-7 reported +10 ps at 1.092 ns on their repair's estimate and missed setup by 20.8 and 20.9 ps on
 their routed extraction (`dec_bundle` paths through a 78-load net whose wires no round changed), so
-neither round's database would pass the 915 MHz sign-off. The rounds must be judged and repaired again on
-their extraction before the second part runs; until then `views/` and the figures below stay release
-1.2's.
+neither round's database would pass the 915 MHz sign-off. Round 1 now reads the extraction again after
+its setup repair and swaps Vt along the paths still short, judged on it (`eco/vt_swap.tcl`, 26f24bf); on
+clean-7's 880 MHz database in a scratch session that took the extraction's WNS at 1.092 ns from -23.1 to
++10.2 ps with 22 swaps. The rounds have not been run with it. They run again before the second part, and
+until then `views/` and the figures below stay release 1.2's.
 
 What 1.2 changed against 1.1, on the signed-off databases: the 880 MHz database has 70 fewer cells
 (44,388 against 44,458), 9.3 um2 less cell area (6,998.3 against 7,007.6) and 0.1 mW more power on the
