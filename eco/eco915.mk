@@ -11,7 +11,7 @@ ECO915_PERIOD_PS := 1092
 ECO915_HOLD_MARGIN_PS := 5
 ECO915_BUFFER_PERCENT := 2
 ECO915_SPEF := $(BUILD_DIR)/signoff/parasitics
-ECO915_FILES := $(OPENROAD_FILES) eco/eco915.sh eco/eco915.tcl eco/vt_swap.tcl eco/eco915_unrouted.tcl flow/eco_route.tcl flow/final.tcl flow/clock_slew.tcl \
+ECO915_FILES := $(OPENROAD_FILES) eco/eco915.sh eco/eco915.tcl eco/vt_swap.tcl eco/eco915_vt.tcl eco/eco915_unrouted.tcl flow/eco_route.tcl flow/final.tcl flow/clock_slew.tcl \
   flow/report.tcl flow/report_tree.tcl
 ECO915_VARS := $(OPENROAD_VARS) TYPICAL_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS DETAILED_ROUTE_ITERATIONS RCX_RULES \
   FILL_CELLS CLOCK_SLEW_LIMIT_PS ECO915_PERIOD_PS ECO915_SETUP_MARGIN_PS ECO915_HOLD_MARGIN_PS ECO915_BUFFER_PERCENT \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # 915 MHz round: repair on the 880 MHz database, routing of the changed nets (retried on pins without
-# access, as in the 880 MHz repair stage), fill, and the final database, DEF and netlist.
+# access, as in the 880 MHz repair stage), Vt swaps judged on the routed extraction, fill, and the
+# final database, DEF and netlist.
 set -euo pipefail
 openroad=(openroad -no_init -no_splash -exit -threads "$NUM_CORES")
 logs=$BUILD_DIR/logs
@@ -31,6 +32,9 @@ for attempt in 1 2 3 4; do
   echo "eco915: attempt $attempt found no access to $(echo "$pins" | wc -l) pins, routing their neighbourhood again"
   echo "$pins" >> "$ECO_RETRY_PINS"
 done
+
+"${openroad[@]}" eco/eco915_vt.tcl > "$logs/eco915_vt.log" 2>&1 || { tail -20 "$logs/eco915_vt.log"; exit 1; }
+grep -E "^(eco915|timing):" "$logs/eco915_vt.log"
 
 "${openroad[@]}" flow/final.tcl > "$logs/eco915_final.log" 2>&1 || { tail -20 "$logs/eco915_final.log"; exit 1; }
 grep -E "^(final|supply):" "$logs/eco915_final.log"
