@@ -277,6 +277,19 @@ with the placement source (``repair_setup_routed`` in ``flow/setup.tcl``). Nets 
 the parasitics read from the extraction, and each net that it changes is estimated from its Steiner tree,
 as in placement, until the round's own extraction.
 
+For a long net whose wires stay as they were, the Steiner estimate is far shorter than the extraction,
+so a round's repair can report its margin and still miss setup on its own extraction. Two passes judge
+setup on extracted parasitics with Vt swaps alone, which keep the extraction true (``eco/vt_swap.tcl``):
+while the worst setup slack at 1.092 ns is under the round's 10 ps, the combinational cell with the
+largest delay on the worst path takes its SLVT flavour, and a swap that makes the worst slack worse is
+undone.
+
+- In round 1, whose moves change no net's pins, after the setup repair and before the hold repair, on
+  the extraction of the database that the round starts from (``eco/eco915.tcl``).
+- In every round, after routing, on the round's own extraction (``eco/eco915_vt.tcl``). Here a swap that
+  takes the worst hold slack under the round's 5 ps hold margin is undone too, since no hold repair
+  follows.
+
 Floorplan
 =========
 

@@ -22,15 +22,16 @@ HANDOFF_DIR=folder HANDOFF_PERIOD=ps` on a database already built.
 
 ## Where these files come from
 
-Run rehearsal-1: the release 1.3 flow from an empty build folder on a clean checkout of 1991ffd
-(`make gds`, sign-off's parasitics, `make eco915`, NUM_CORES=10), then `make handoff-of` and
-`make check-handoff` at 80e6caf on its final databases (the abstract and scan view written again once
-they gained a first line naming their writer), the 880 MHz one for `ifu/` at 1136 ps and the
-915 MHz one (after both rounds) for `ifu_eco915/` at 1092 ps. Both model checks passed at both corners and
-both scan views matched their netlists (runs/, *Release 1.3: hand-off views*).
+Release 1.3's layout of the mended RTL, made in one build folder (runs/, *Release 1.3: memory port
+ready*). `ifu/`: run clean-7, the first part of the release run on fc21700 in the folder that run clean-6
+had started empty at bbb6356 (`make handoff`, NUM_CORES=12), written from its 880 MHz database at 1136 ps;
+`make check-handoff` passed at both corners and the scan view matched the netlist. `ifu_eco915/`: run
+clean-8, the two 915 MHz rounds made again in the same folder at 5942e52 (`make handoff-eco915`,
+NUM_CORES=12, every stage before the rounds reused since its inputs' content was unchanged), written from
+round 2's database at 1092 ps. The LEF of both databases is unchanged from release 1.2's, since the
+outline, pins and blockages are.
 
-Those databases equal release 1.2's (run clean-5, built at a3dfb07): the final DEF of each, the 880 MHz
-database and both rounds', matched clean-5's line for line. Views written from clean-5's databases in
-other sessions (run handoff-2) were equal to these byte for byte, apart from the order of the SRAM cells'
-derate lines in the two SDCs, which `write_sdc` changed from one session to the next and which
-`flow/handoff.tcl` now writes in the order of the cells' names (80e6caf).
+`make signoff` writes every view again in its own sessions before the sign-off that compares them.
+The writers are deterministic: views written from one database in different sessions were equal byte
+for byte once `flow/handoff.tcl` wrote the SDCs' derate lines in the order of the cells' names (80e6caf,
+run handoff-2).
