@@ -30,12 +30,14 @@ database, which is `ifu_eco915` (30 checks, `rebuilt` passing). With sign-off's 
 databases passed in run release-6 (Release, below).
 
 One own check fails and is open in `signoff/pending`: the registers on port paths lie -31.3 to +50.1 ps
-from their mean clock insertion at SS, against the plan's 30 ps (release 1.2: -25.4 to +27.7 ps). The
-latest are the local memory's bank 0 write data registers. Sign-off's port skew check passes (50.4 ps
-against 56.8 ps at 1.136 ns and 54.6 ps at 1.092 ns). The tree stage trims group means only, and the new
-placement spread the store groups' leaves wider. A trim of the leaves inside a group needs the layout made
-again from the tree stage, which has not been tried. `make signoff` therefore ends with `failed: checks
-eco915`, and the clock tree check is the only part that failed.
+from their mean clock insertion at SS, against the plan's 30 ps (release 1.2: -25.4 to +27.7 ps).
+Sign-off's port skew check passes (50.4 ps against 56.8 ps at 1.136 ns and 54.6 ps at 1.092 ns). The latest
+are the local memory's bank 0 write data registers at 491.8 ps and its store row registers at 486.6 ps,
+against a mean of 441.7 ps. The tree stage trims the means of
+clock groups (478.6 to 497.5 ps on clean-6), not the leaves inside a group. Why the spread grew from
+release 1.2's has not been traced. A trim of leaves inside a group needs the layout made again from the
+tree stage, which has not been tried. `make signoff` therefore ends with `failed: checks eco915`, and
+the clock tree check is the only part that failed.
 
 The 915 MHz rounds now judge setup on extracted parasitics with Vt swaps, which keep the extraction true
 (`eco/vt_swap.tcl`):
