@@ -277,26 +277,9 @@ proc centre {sinks} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-estimate_parasitics -placement
-set radius [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu / 2)}]
-set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
-set slow_leaves 0
-set leaves_moved 0
-set leaves_split 0
-set split_count 0
-set split_buffers {}
-foreach {net slew} [leaf_slews] {
-  if {$slew <= $::env(CLOCK_SLEW_PS)} {
-    continue
-  }
-  incr slow_leaves
-  set box [$net getTermBBox]
-  puts [format "cts: leaf %s at %.1f ps from the tree builder, %d pins over %.1f x %.1f um" [$net getName] $slew \
-    [llength [$net getITerms]] [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
-  set driver [leaf_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
+# The loads of a net in groups by position: each group holds the loads within radius (in database
+# units) of its first load in x and in y. Each load is a list of its pin and the pin's x and y.
+proc position_groups {net radius} {
   set pending {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -320,6 +303,55 @@ foreach {net slew} [leaf_slews] {
     lappend groups $group
     set pending $rest
   }
+  return $groups
+}
+# A buffer of the given master among a group of loads, on the input net of the driver that it
+# stands in for, driving the group on a net of its own.
+proc group_buffer {driver group master name net_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set group_net [odb::dbNet_create $block $net_name]
+  $group_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $group_net
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  $buffer setLocation {*}[centre $group]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+# A driver whose loads have all gone to group buffers, with its net.
+proc remove_driver {driver net} {
+  if {[llength [$net getITerms]] != 1} {
+    error "[$net getName] keeps [expr {[llength [$net getITerms]] - 1}] loads after its split"
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+set radius [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu / 2)}]
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set slow_leaves 0
+set leaves_moved 0
+set leaves_split 0
+set split_count 0
+set split_buffers {}
+foreach {net slew} [leaf_slews] {
+  if {$slew <= $::env(CLOCK_SLEW_PS)} {
+    continue
+  }
+  incr slow_leaves
+  set box [$net getTermBBox]
+  puts [format "cts: leaf %s at %.1f ps from the tree builder, %d pins over %.1f x %.1f um" [$net getName] $slew \
+    [llength [$net getITerms]] [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set groups [position_groups $net $radius]
   if {[llength $groups] == 1} {
     $driver setLocation {*}[centre [lindex $groups 0]]
     $driver setPlacementStatus PLACED
@@ -328,28 +360,12 @@ foreach {net slew} [leaf_slews] {
   }
   # Each group's buffer takes the input of the leaf driver that it replaces, so that every register
   # keeps its depth in the tree, and the old driver and its net go.
-  set driver_input [[$driver findITerm A] getNet]
   foreach group $groups {
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_split_$split_count]
-    set group_net [odb::dbNet_create $block clknet_split_$split_count]
+    lappend split_buffers [group_buffer $driver $group $leaf_master clkbuf_split_$split_count \
+      clknet_split_$split_count]
     incr split_count
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_input
-    [$buffer findITerm Y] connect $group_net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    $buffer setLocation {*}[centre $group]
-    $buffer setPlacementStatus PLACED
-    lappend split_buffers $buffer
   }
-  if {[llength [$net getITerms]] != 1} {
-    error "leaf [$net getName] keeps [expr {[llength [$net getITerms]] - 1}] sinks after its split"
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
+  remove_driver $driver $net
   incr leaves_split
 }
 detailed_placement
@@ -391,6 +407,102 @@ foreach {net slew} [leaf_slews] {
 }
 puts [format "cts: %d leaves over %s ps at the slow corner, %d split with %d leaf buffers, %d drivers moved to their sinks, %d upsized, worst now %.1f ps" \
   $slow_leaves $::env(CLOCK_SLEW_PS) $leaves_split $split_count $leaves_moved $leaves_upsized $worst_leaf]
+
+# Branch slew
+# The split buffers of a leaf all hang on the net that drove the leaf's old driver, so that net can
+# come to span a whole group. On release 1.3's first layout the first store gate's level-1 net drove
+# 11 split buffers over 122 x 92 um. The far ones saw 135 ps of slew at SS once routed, and bank 0's
+# write data and the store row registers behind them were clocked up to 50 ps after the mean of the
+# registers on port paths, while the balancing below moves only the means of groups. No other step
+# bounds the slew inside a group's tree. So each net inside a group whose clock inputs see more than
+# CLOCK_SLEW_PS at the slow corner is split like a leaf, over a box of twice the cluster diameter:
+# each part of its loads gets a copy of the driver among them, on the driver's input, so that every
+# sink keeps its depth. A net that is one part has its driver moved to the centre of its loads. The
+# rounds go on up the tree, since a split loads the net above. A group's first net, on its gate or
+# root, is left whole, as are the nets above the gates: splitting them loads the gate or the root and
+# delays the whole group, and the balancing then pads every other group up to it (tried on the same
+# placement: the latest group went from 491.6 to 526.9 ps).
+proc inside_group {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set root [tree_group [$driver findITerm A]]
+  if {$root eq "" || !([string match ICG* [[$root getMaster] getName]] || [$root getName] eq "clk_register_root")} {
+    return 0
+  }
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] eq $root} {
+      return 0
+    }
+  }
+  return 1
+}
+proc branch_slews {} {
+  set worst [dict create]
+  set pins [concat [get_pins -of_objects [get_cells clkbuf*] -filter "direction == input"] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "is_clock && direction == input"]]
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![inside_group $net]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+      dict set worst $net $slew
+    }
+  }
+  return $worst
+}
+set branch_radius [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+set branch_count 0
+set branches_split 0
+set branches_moved 0
+for {set round 1} {$round <= 4} {incr round} {
+  set slow {}
+  foreach {net slew} [branch_slews] {
+    if {$slew > $::env(CLOCK_SLEW_PS)} {
+      lappend slow $net $slew
+    }
+  }
+  if {![llength $slow]} {
+    break
+  }
+  foreach {net slew} $slow {
+    set driver [leaf_driver $net]
+    set box [$net getTermBBox]
+    set groups [position_groups $net $branch_radius]
+    puts [format "cts: branch %s at %.1f ps, %d loads over %.1f x %.1f um, %d groups" [$net getName] $slew \
+      [expr {[llength [$net getITerms]] - 1}] [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}] \
+      [llength $groups]]
+    if {[llength $groups] == 1} {
+      $driver setLocation {*}[centre [lindex $groups 0]]
+      $driver setPlacementStatus PLACED
+      incr branches_moved
+      continue
+    }
+    foreach group $groups {
+      group_buffer $driver $group [$driver getMaster] clkbuf_branch_$branch_count clknet_branch_$branch_count
+      incr branch_count
+    }
+    remove_driver $driver $net
+    incr branches_split
+  }
+  detailed_placement
+  # Without this the timer kept the old slews at the loads of the new buffers, and the next round
+  # measured them again.
+  sta::network_changed
+  estimate_parasitics -placement
+}
+set worst_branch 0.0
+foreach {net slew} [branch_slews] {
+  set worst_branch [expr {max($worst_branch, $slew)}]
+  if {$slew > $::env(CLOCK_SLEW_PS)} {
+    puts [format "cts: branch %s over the limit at %.1f ps" [$net getName] $slew]
+  }
+}
+puts [format "cts: %d branches split with %d buffers, %d drivers moved to their loads, worst branch slew now %.1f ps" \
+  $branches_split $branch_count $branches_moved $worst_branch]
 
 # The leaf nets below one clock net: nets of the tree that drive register clock pins.
 proc tree_leaves {net} {

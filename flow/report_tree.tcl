@@ -67,10 +67,54 @@ proc report_clock_tree {stage} {
     $stage $worst $worst_pin $over [llength $slews] $::env(CLOCK_SLEW_PS)]
   puts $handle $line
   puts "clock: $line"
+  set line [port_register_spread $stage]
+  puts $handle $line
+  puts "clock: $line"
   close $handle
   report_clock_skew -setup -digits 1 >> $file
   report_clock_skew -hold -digits 1 >> $file
   report_clock_latency -digits 1 >> $file
+}
+
+# The spread of clock arrival at the registers on port paths, those reached from a functional input
+# or reaching a functional output, around their mean at the slow corner. The plan's target for them
+# is 30 ps either side; the arrivals here carry the constraints' late derate.
+proc port_register_spread {stage} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ne "clk" && $name ne "scan_en" && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set instances [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled]] {
+    if {[$pin instance] ne "NULL"} {
+      dict set instances [get_full_name [$pin instance]] 1
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $instances [get_full_name [$pin instance]]]} {
+      lappend arrivals [list [expr {[get_property $pin arrival_max_rise] * 1.0}] [get_full_name [$pin instance]]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock: no register on a port path in $stage"
+  }
+  set sorted [lsort -real -index 0 $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  lassign [lindex $sorted 0] first first_name
+  lassign [lindex $sorted end] last last_name
+  return [format "%s registers on port paths at the slow corner: %d, mean %.1f ps, from %+.1f ps (%s) to %+.1f ps (%s)" \
+    $stage [llength $arrivals] $mean [expr {$first - $mean}] $first_name [expr {$last - $mean}] $last_name]
 }
 
 # Clock-pin slew at the typical corner, from a session of its own with only the typical libraries,
