@@ -22,14 +22,9 @@ HANDOFF_DIR=folder HANDOFF_PERIOD=ps` on a database already built.
 
 ## Where these files come from
 
-Release 1.3's layout of the mended RTL, made in one build folder (runs/, *Release 1.3: memory port
-ready*). `ifu/`: run clean-7, the first part of the release run on fc21700 in the folder that run clean-6
-had started empty at bbb6356 (`make handoff`, NUM_CORES=12), written from its 880 MHz database at 1136 ps;
-`make check-handoff` passed at both corners and the scan view matched the netlist. `ifu_eco915/`: run
-clean-8, the two 915 MHz rounds made again in the same folder at 5942e52 (`make handoff-eco915`,
-NUM_CORES=12, every stage before the rounds reused since its inputs' content was unchanged), written from
-round 2's database at 1092 ps. The LEF of both databases is unchanged from release 1.2's, since the
-outline, pins and blockages are.
+The layout made with the tree stage of d0b30b3 from release 1.3's placement (runs/, *Port register
+spread*, run clean-10, NUM_CORES=12). `ifu/`: `make handoff` on its 880 MHz database (route-9), written at
+1136 ps. `ifu_eco915/`: release 1.3's views from run clean-8 until clean-10's rounds are written.
 
 `make signoff` writes every view again in its own sessions before the sign-off that compares them.
 The writers are deterministic: views written from one database in different sessions were equal byte
