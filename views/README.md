@@ -24,7 +24,8 @@ HANDOFF_DIR=folder HANDOFF_PERIOD=ps` on a database already built.
 
 The layout made with the tree stage of d0b30b3 from release 1.3's placement (runs/, *Port register
 spread*, run clean-10, NUM_CORES=12). `ifu/`: `make handoff` on its 880 MHz database (route-9), written at
-1136 ps. `ifu_eco915/`: release 1.3's views from run clean-8 until clean-10's rounds are written.
+1136 ps, with 3 threads while round 1 ran. `ifu_eco915/`: `make handoff-eco915` on round 2's database of
+the same run (eco915-9; round 2 changed nothing, so it equals round 1's eco915-8), written at 1092 ps.
 
 `make signoff` writes every view again in its own sessions before the sign-off that compares them.
 The writers are deterministic: views written from one database in different sessions were equal byte
