@@ -239,7 +239,7 @@ before the change is cts-3.
        target, and ends when no group is more than half a pad from it. In cts-8 that took four rounds and
        left the group means 471.1 to 496.2 ps, 25.1 ps apart, so a stop at 25 ps would have failed the
        stage by 0.1 ps; the stage reports the spread instead. The port registers lie -17.8 to +21.2 ps
-       from their mean at global route (grt-8), against -30.6 to +52.1 ps in grt-7. On the routed database of the clean run (route-4, signoff-7) they lie -33.8 to +28.7 ps from it, and sign-off's port skew is 41.1 ps (48.7 on route-3); the early side is open in ``signoff/pending``.
+       from their mean at global route (grt-8), against -30.6 to +52.1 ps in grt-7. On the routed database of the clean run (route-4, signoff-7) they lie -33.8 to +28.7 ps from it, and sign-off's port skew is 41.1 ps (48.7 on route-3); the spread stayed open until R24.
      - balancing lines of the clock tree stage's log, own clock tree report
    * - R20
      - Hold into the bank column registers now fails first at SS. After hold repair (7,144 buffers) and
@@ -293,3 +293,33 @@ of hold at FF and 52.2 ps at SS beyond the derated 55 ps and the 8 ps uncertaint
 ungated pads, now 123 with the column chains, draw 0.307 mW at TT and 1.136 ns against 0.336 mW for the 135
 of cts-3 (estimate), so idle power does not rise; and all 46 clock gates take their test enable from
 ``scan_en``.
+
+Release 1.3's layout was worked through again after its release run (clean-9) failed the own clock tree
+report, with each late register's clock path traced in its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The registers on port paths lie -31.3 to +50.1 ps from their mean at SS on route-8, against the
+       plan's 30 ps. The late ones are bank 0's write data and the store row registers, behind the first
+       store gate. The tree builder gave that gate's registers, spread over 122 x 92 um, four leaves of 9
+       to 12 pins whose slew broke the limit (70 to 140 ps at SS); the leaf split put each part behind a
+       buffer of its own, and all 11 of them hang on the gate's level-1 net. Routed, the net's farthest
+       load sees 135 ps of slew and its input comes 39 ps after the driver's output, and the split buffer
+       there takes another 49 ps with that slew. Five more nets inside groups broke the limit the same way
+       on the tree stage's estimate: the second store gate's, the return gate's, two bank gates' and the
+       ungated root's level-1 net. Nothing bounded slew inside a group's tree, and the balancing moves
+       only group means.
+     - medium
+     - Each net inside a group, other than the group's first net, whose clock inputs see more than 55 ps
+       at SS is split like a leaf, over twice the cluster diameter (plan, Clocking). At d0b30b3, on the
+       same placement, it split six nets with 19 buffers.
+     - ``clock:`` line of the registers on port paths in the tree and global route stages, own clock
+       tree report, sign-off port skew

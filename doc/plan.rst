@@ -468,6 +468,20 @@ quarter pad from the target now gets the drive strength of its gate, or of the p
 brings its mean nearest the target, out of the next three sizes. On grt-17 this trimmed 11 groups and
 took the group means from 459.4 to 487.6 ps to 460.4 to 482.4 ps, and the port registers from -30.7 to
 +35.0 ps (grt-16, same placement, no trim) to -26.5 to +28.5 ps of their mean, on placement estimates.
+
+The trim moves the means of groups, not the registers inside a group, so the tree inside each group
+must itself stay within the target. A leaf split hangs its new buffers on the net above the old leaf
+driver, and that net can then span the whole group: on release 1.3's first layout the first store gate's
+level-1 net drove 11 split buffers over 122 x 92 um, the far ones saw 135 ps of slew at SS once routed,
+and bank 0's write data and the store row registers behind them came up to 50.1 ps after the port
+registers' mean (R24). Every net inside a group, other than the group's first net on its gate or root,
+whose clock inputs see more than the leaf slew of 55 ps at SS is now split the same way over twice the
+cluster diameter, each part of its loads behind a copy of its driver, so every sink keeps its depth. The
+nets above the gates and the groups' first nets are left whole: splitting them loads the gate or root,
+delays the whole group, and the balancing pads every other group up to it (tried on the same placement:
+the latest group rose from 491.6 to 526.9 ps). On release 1.3's placement the split took six nets and 19
+buffers, and the port registers came to -14.0 to +10.9 ps of their mean on the tree stage's estimate,
+against -22.9 to +28.2 ps without it.
 Clock gates in the tree are LVT at drive 4, which saves about 30 ps against the wrapper's RVT gate
 at drive 2. The skew target at registers on port paths is 30 ps. The SRAM clock pins hang on the register tree after the tree is built,
 so that they are clocked with the flops that launch their inputs. Hold at the SRAM inputs needs 55 ps plus

@@ -8,47 +8,37 @@ ports and one store port from sixteen 256x64 SRAM banks. The block is built in A
 `ifu` (top module `sandgrouse_ifu`), for 880 MHz, and taken to 915 MHz by a timing ECO on the routed
 database.
 
-![Routed layout of the 915 MHz database of release 1.3 (run clean-8): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
+![Routed layout of the 915 MHz database of run clean-10 (eco915-9): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
 
 Placement density of the same database is in `runs/density.png`.
 
-**Status.** Release 1.3 is the signed-off release. Its RTL mends release 1.2's reset fault: memory port
-ready is cleared from the reset entry register, so it is low from cycle t+2 to r+2 of a reset and rises in
-r+3 for every reset length (`rtl/lm_port_queue.v`). The layout was made again from the mended RTL in one
-build folder, in stages across three commits (runs/, *Release 1.3: memory port ready*):
+**Status.** Release 1.3 is not signed off. Its release run (clean-9) failed the project's clock tree
+check on all three databases: the registers on port paths lay -31.3 to +50.1 ps from their mean at SS,
+against the plan's 30 ps, so `make signoff` ended `failed: checks eco915`. Its databases were also built
+in stages across three commits, not by one `make signoff` from an empty build folder. The requirements
+sign a design off only when one such run gives SIGNOFF PASS at every level and the project's scripts
+pass.
 
-- run clean-6 started from an empty folder at bbb6356 and built synthesis to detailed route;
-- run clean-7 at fc21700 made the repair stage and everything after it again, through the 880 MHz
-  database (route-8) and its views;
-- run clean-8 at 5942e52 made both 915 MHz rounds again and the 915 MHz views.
+Release 1.3's RTL mends release 1.2's reset fault (below). The spread is mended in the clock tree stage
+at d0b30b3 (*Sandgrouse-IFU plan*, Clocking; design review R24): a leaf split had hung its buffers on one
+wide net inside the store gates' trees, whose far loads saw 135 ps of slew. The layout made again with it
+from release 1.3's placement is run clean-10 (runs/, *Port register spread*):
 
-Every stage before a rebuilt one was reused, since its inputs' content was unchanged. The views of both
-databases were committed at 46b3f1f. Run clean-9, `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` at
-that commit, rebuilt no database and gave SIGNOFF PASS on the 880 MHz database (29 checks, `rebuilt`
-passing on the committed views), on round 1's database at 1.092 ns (29 checks), and on round 2's
-database, which is `ifu_eco915` (30 checks, `rebuilt` passing). With sign-off's release bars the same three
-databases passed in run release-6 (Release, below).
+- the 880 MHz database route-9: the registers on port paths lie -22.0 to +16.1 ps from their mean at SS
+  (`scripts/clock_tree_report.py`), and sign-off in its build folder at c6f9461 gave SIGNOFF PASS with 30
+  checks (signoff-14), `rebuilt` passing on its committed views;
+- round 1 (eco915-8) took setup at 1.092 ns from -18.1 to +10.9 ps, touching 24 instances (0.05%: 22 Vt
+  swaps, 2 resized); round 2 (eco915-9, `ifu_eco915`) found nothing within its 10 ps and changed nothing.
+  Sign-off in the same folder at f31375f gave SIGNOFF PASS on both at 1.092 ns (signoff915-8 with 30
+  checks, signoff915-9 with 31 and its `rebuilt` passing), and their registers on port paths lie -22.2 to +16.2
+  ps from their mean;
+- every own check passed on the three databases: clock tree, scan shift, SLVT share, idle power, pins and
+  ECO extent, the hold census of route-9, and the model check and scan view of both hand-off databases.
 
-One own check fails and is open in `signoff/pending`: the registers on port paths lie -31.3 to +50.1 ps
-from their mean clock insertion at SS, against the plan's 30 ps (release 1.2: -25.4 to +27.7 ps).
-Sign-off's port skew check passes (50.4 ps against 56.8 ps at 1.136 ns and 54.6 ps at 1.092 ns). The latest
-are the local memory's bank 0 write data registers at 491.8 ps and its store row registers at 486.6 ps,
-against a mean of 441.7 ps. The tree stage trims the means of
-clock groups (478.6 to 497.5 ps on clean-6), not the leaves inside a group. Why the spread grew from
-release 1.2's has not been traced. A trim of leaves inside a group needs the layout made again from the
-tree stage, which has not been tried. `make signoff` therefore ends with `failed: checks eco915`, and
-the clock tree check is the only part that failed.
-
-The 915 MHz rounds now judge setup on extracted parasitics with Vt swaps, which keep the extraction true
-(`eco/vt_swap.tcl`):
-
-- round 1 makes a pass after its setup repair, on the extraction read again;
-- every round makes a pass after routing, on its own extraction (`eco/eco915_vt.tcl`).
-
-The rounds' repair times the nets that it touches from Steiner trees. In clean-7, before these passes,
-both rounds met their estimate and missed setup by 21 ps once routed and extracted. In clean-8, round 1's
-pass swapped 22 cells and its routed database kept +10.0 ps at 1.092 ns. The pass after routing had
-nothing to do, and round 2 found nothing within its 10 ps and changed nothing.
+Not yet made: one `make signoff SIGNOFF_ARGS=--record` from an empty build folder on a clean checkout at
+the commit that holds both databases' views, then the release bars, the tag and the integration notes'
+tables from that run. Until it passes, no release after 1.2 is signed off, the tag `v1.3` is withdrawn,
+and the integration notes' tables still give release 1.3's clean-9 figures.
 
 **Release 1.2 has a fault in reset.** Its memory ports take a request presented in cycle t+2 of a reset
 (t the first cycle with `rst_n` sampled low) and clear it at the end of that cycle. A load taken then
@@ -66,7 +56,10 @@ What 1.3 changed against 1.2:
 - Flow:
   - the repair stage on the routed database repairs hold again on its routed and extracted result
     while that misses hold, up to a third pass;
-  - the rounds make the Vt passes on extracted parasitics described above.
+  - the rounds judge setup on extracted parasitics, with Vt swaps that keep the extraction true
+    (`eco/vt_swap.tcl`, `eco/eco915_vt.tcl`);
+  - the clock tree stage splits each net inside a group whose clock inputs exceed the leaf slew, as it
+    splits leaves (d0b30b3).
 - Hand-off views, checked against the databases and committed in `views/` (see Hand-off below):
   - timing models with sign-off's derates and slew tables, and a model check against each database at
     both corners;
@@ -76,81 +69,83 @@ What 1.3 changed against 1.2:
 - Documents: the interface's reset table, waits, threads, packets, registers, retires, fills and idle
   conditions are settled in its words. The integration notes gained the receiver rule after ready falls.
 
-On the signed-off databases, against release 1.2's:
+On clean-10's databases, against release 1.2's signed-off ones:
 
-- The 880 MHz database has 870 more placed cells (45,258 against 44,388) and 77.6 um2 more cell area
-  (7,075.9 against 6,998.3). Synthesis of the mended RTL gave 38,194 logic cells against 37,705.
-- The rounds touched 43 instances (0.09%) against 26.
-- Power on the workload is within 0.1 mW of release 1.2's (69.9 and 71.4 mW, estimates).
+- The 880 MHz database has 856 more placed cells (45,244 against 44,388) and 77.7 um2 more cell area
+  (7,076.0 against 6,998.3). Synthesis of the mended RTL gave 38,194 logic cells against 37,705.
+- The rounds touched 24 instances (0.05%) against 26.
+- Power on the workload: 69.9 and 71.4 mW, within 0.1 mW of release 1.2's (estimates).
 
 | Release | Records at | Run built at | Run |
 |---|---|---|---|
 | 1.0 | 6bd8fdc (tag v1.0) | 622e63c | clean-2 |
 | 1.1 | the commit tagged v1.1 | 6e93184 | clean-4 (clean-3 at ae4b4bb and c9fc82f was not released) |
 | 1.2 | the commit tagged v1.2 | a3dfb07 | clean-5 |
-| 1.3 | the commit tagged v1.3 | bbb6356 to fc21700 (880 MHz database), 5942e52 (rounds), 46b3f1f (views and sign-off) | clean-6 to clean-9 in one build folder |
+| 1.3 | not signed off (Status) | d0b30b3 (tree stage onwards, on the placement of clean-6 at bbb6356) | clean-10, sign-off in its build folder (signoff-14, signoff915-8, signoff915-9); the release run from an empty build folder is not yet made |
 
 ## Targets and results
 
-Figures are release 1.3's, from runs clean-6 to clean-9 in one build folder (Status, above): the 880 MHz
-database route-8 and its sign-off signoff-13, round 1's database eco915-6 with its sign-off signoff915-6,
-and round 2's database eco915-7, which is `ifu_eco915`, with its sign-off signoff915-7. Power rests on the
-SRAMs' typical-only model, so it is an estimate.
+Figures are run clean-10's, the layout made with the branch split from release 1.3's placement (Status,
+above): the 880 MHz database route-9 with its sign-off signoff-14, round 1's database eco915-8 with its
+sign-off signoff915-8, and round 2's database eco915-9, which is `ifu_eco915`, with its sign-off
+signoff915-9. These sign-offs ran in clean-10's build folder, on databases built in stages, so none of
+them signs the design off (Status). Power rests on the SRAMs' typical-only model, so it is an estimate.
 
-| Target | Specification | 880 MHz database (route-8) | 915 MHz database (eco915-7, after both rounds) |
+| Target | Specification | 880 MHz database (route-9) | 915 MHz database (eco915-9, after both rounds) |
 |---|---|---|---|
-| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-13) | same RTL |
-| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-13) | same RTL |
-| Load rate | at least 1.99 a cycle | 2.000 (signoff-13) | same RTL |
-| Store rate | at least 0.995 a cycle | 1.000 (signoff-13) | same RTL |
-| Bench runs | all pass | 15 of 15 items (signoff-13) | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-13) | same RTL |
-| Coverage | 90% of lines and branches | 100%, 100% (signoff-13) | same RTL |
-| Size | about 50,000 cells (at most 100,000) | 38,194 logic cells, 45,258 placed with taps, tree and repair (signoff-13) | 45,258 placed; the rounds added no cell (signoff915-7) |
-| Setup | no negative slack | +20.1 ps at SS, +207.1 ps at TT, +287.6 ps at FF, at 1.136 ns (signoff-13) | +10.0 ps at SS, +201.0 ps at TT, +269.4 ps at FF, at 1.092 ns (signoff915-7; round 1's database the same, signoff915-6) |
-| Hold | no negative slack | +5.6 ps at FF, +10.6 ps at TT, +12.9 ps at SS (signoff-13) | +5.3 ps at FF, +10.5 ps at TT, +12.9 ps at SS (signoff915-7) |
-| Hold buffers | at most 2,000 | 1,074 (1,060 HB4xp67, 14 BUFx2); chains end at SI 109, D 103, SRAM 35, repair or port buffer 273, other 515, mixed 39 (`make hold-census`) | 1,074: the rounds added no hold buffer (eco915 logs) |
-| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-13) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-7) |
-| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-13) | pass (signoff915-7) |
-| Clock-pin slew | at most 60 ps at TT | 35.8 ps (signoff-13) | 35.8 ps (signoff915-7) |
-| Port register skew | sign-off: 5% of the period; plan: 30 ps | 50.4 ps against 56.8 (signoff-13); -31.3 to +50.1 ps from their mean, **misses the plan's 30 ps** (scripts/clock_tree_report.py; open in `signoff/pending`) | 50.4 ps against 54.6 (signoff915-7); -31.3 to +50.2 ps from their mean, misses the plan's 30 ps |
-| Clock insertion | plan: 450 ps at SS (first 300 ps) | 440.8 ps mean at SS, no derate (scripts/clock_tree_report.py); sign-off's mean 434 ps at SS and 258 ps at FF | 441.0 ps, the same tree |
-| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.21%, 94 of 45,258 cells (scripts/slvt_share.py) | 0.29%, 132 of 45,258 cells (scripts/slvt_share.py) |
-| Idle power | at most 15% of full load | 5.6% at 1.136 ns with a blocked descriptor in every slot (1.044 against 18.712 mW of standard-cell power; estimate, scripts/idle_power.py) | 5.6% at 1.092 ns (1.084 against 19.471 mW; estimate, scripts/idle_power.py) |
-| Static IR drop | within 2% per rail, fed from the bumps | 1.78% on the worst rail (signoff-13) | 1.81% on the worst rail (signoff915-7) |
-| Power on the workload | reported | 69.9 mW, 55.2 mW of it in the SRAMs (estimate, signoff-13) | 71.4 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-7) |
-| Scan shift | every chain | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) | 8 chains of 1,055 and 1,056 flops (scripts/scan_shift.py) |
-| ECO extent | at most 4% of instances touched, in all rounds | | 43 of 45,276 instances touched over both rounds (0.09%): round 1 43 (39 Vt swaps, 4 resized), round 2 none; every flop, SRAM, clock gate and tree buffer in place after each round (eco/check_eco.py); each round proved equal to the frozen netlist (sign-off's equiv and frozen checks) |
-| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 55.6% placed (signoff-13) | same outline |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff-13, clean-9 at 46b3f1f) | SIGNOFF PASS, 30 checks (signoff915-7); round 1's database SIGNOFF PASS, 29 checks (signoff915-6) |
+| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-14) | same RTL |
+| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-14) | same RTL |
+| Load rate | at least 1.99 a cycle | 2.000 (signoff-14) | same RTL |
+| Store rate | at least 0.995 a cycle | 1.000 (signoff-14) | same RTL |
+| Bench runs | all pass | 15 of 15 items (signoff-14) | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-14) | same RTL |
+| Coverage | 90% of lines and branches | 100%, 100% (signoff-14) | same RTL |
+| Size | about 50,000 cells (at most 100,000) | 38,194 logic cells, 45,244 placed with taps, tree and repair (signoff-14) | 45,244 placed; the rounds added no cell (signoff915-9) |
+| Setup | no negative slack | +25.9 ps at SS, +192.2 ps at TT, +269.9 ps at FF, at 1.136 ns (signoff-14) | +10.9 ps at SS, +169.8 ps at TT, +249.5 ps at FF, at 1.092 ns (signoff915-9; round 1's database the same, signoff915-8) |
+| Hold | no negative slack | +5.5 ps at FF, +13.6 ps at TT, +17.1 ps at SS (signoff-14) | +5.7 ps at FF, +13.6 ps at TT, +17.2 ps at SS (signoff915-9) |
+| Hold buffers | at most 2,000 | 1,034 (1,005 HB4xp67, 29 BUFx2); chains end at SI 90, D 110, SRAM 31, repair or port buffer 278, other 511, mixed 14 (`make hold-census`) | 1,034: the rounds added no hold buffer (eco915 logs) |
+| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-14) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-9) |
+| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-14) | pass (signoff915-9) |
+| Clock-pin slew | at most 60 ps at TT | 38.4 ps (signoff-14) | 38.4 ps (signoff915-9) |
+| Port register skew | sign-off: 5% of the period; plan: 30 ps | 24.0 ps against 56.8 (signoff-14); -22.0 to +16.1 ps from their mean (`scripts/clock_tree_report.py`) | 24.1 ps against 54.6 (signoff915-9); -22.2 to +16.2 ps from their mean |
+| Clock insertion | plan: 450 ps at SS (first 300 ps) | 441.5 ps mean at SS, no derate (`scripts/clock_tree_report.py`); sign-off's mean 434 ps at SS and 258 ps at FF | 441.4 ps, the same tree |
+| SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.22%, 100 of 45,244 cells (`scripts/slvt_share.py`) | 0.27%, 121 of 45,244 cells (`scripts/slvt_share.py`) |
+| Idle power | at most 15% of full load | 5.6% at 1.136 ns with a blocked descriptor in every slot (1.054 against 18.712 mW of standard-cell power; estimate, `scripts/idle_power.py`) | 5.6% at 1.092 ns (1.095 against 19.466 mW; estimate, `scripts/idle_power.py`) |
+| Static IR drop | within 2% per rail, fed from the bumps | 1.78% on the worst rail (signoff-14) | 1.81% on the worst rail (signoff915-9) |
+| Power on the workload | reported | 69.9 mW, 55.2 mW of it in the SRAMs (estimate, signoff-14) | 71.4 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-9) |
+| Scan shift | every chain | 8 chains of 1,055 and 1,056 flops (`scripts/scan_shift.py`) | 8 chains of 1,055 and 1,056 flops (`scripts/scan_shift.py`) |
+| ECO extent | at most 4% of instances touched, in all rounds | | 24 of 45,262 instances touched over both rounds (0.05%): round 1 24 (22 Vt swaps, 2 resized), round 2 none; every flop, SRAM, clock gate and tree buffer in place after each round (`eco/check_eco.py`); each round proved equal to the frozen netlist (sign-off's equiv and frozen checks) |
+| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 55.6% placed (signoff-14) | same outline |
+| Sign-off | SIGNOFF PASS from one `make signoff` run | not yet: SIGNOFF PASS, 30 checks, in clean-10's build folder (signoff-14) | not yet: SIGNOFF PASS, 31 checks, in clean-10's build folder (signoff915-9); round 1's database SIGNOFF PASS, 30 checks (signoff915-8) |
 
 ## Release
 
-Release 1.3 is the tag `v1.3`, on the records of runs clean-6 to clean-9 (above). With sign-off's
-release bars, on the same databases, run release-6 in clean-9's checkout at 1626d19:
+Release 1.3 has no signed-off release run, and the tag `v1.3` is withdrawn (Status). Run release-6
+(`signoff run --release` at 1626d19) passed the release bars on clean-9's databases, which fail the
+project's clock tree check; clean-10's databases have not had the release bars yet.
 
-    SIGNOFF PASS ifu: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS ifu_eco915_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS ifu_eco915: 31 passed; not applicable: antenna, levels, faults
+Still to be made for release 1.3, in this order: one `make signoff SIGNOFF_ARGS=--record
+NUM_CORES=12` from an empty build folder on a clean checkout at the commit that holds clean-10's views,
+whose `rebuilt` check then shows that the flow reproduced them; `signoff run --release` on its databases;
+the tag; and the integration notes' tables regenerated from that run by `scripts/notes_tables.py`.
 
-Closed:
+Passed on clean-10's databases, by sign-off in its build folder and the own checks:
 
 - function, coverage and mutants;
 - setup and hold at every corner at both clocks, for each round's database;
 - slew and clock-pin slew, IR drop from the bumps, DRC, LVS and routing;
-- equivalence of each round, the ECO extent, idle power at both clocks, the plan's 450 ps of clock
-  insertion, and the hold buffers;
-- the hand-off views, rebuilt and compared at sign-off, the model check and the scan view.
+- the registers on port paths within the plan's 30 ps, and the plan's 450 ps of clock insertion;
+- equivalence of each round, the ECO extent, idle power at both clocks and the hold buffers;
+- the hand-off views, compared at sign-off with the ones in the build folder, the model check and the
+  scan view.
 
 DRC ran on 88 of the die's 437 windows, as sign-off draws them.
 
 Open and weak:
 
-- The registers on port paths miss the plan's 30 ps (above, `signoff/pending`).
-- The model check's tolerance is wide on the inputs with the longest nets: 24.7 ps for `dp_ld1_addr[0]`,
-  whose hold the model gives 6.2 ps under sign-off's.
-- The database was built in stages across three commits in one folder (Status), not by one `make signoff`
-  from an empty folder.
+- No `make signoff` from an empty build folder has run on this layout (above).
+- The model check's tolerance is wide on the inputs with the longest nets: 26.0 ps for `dp_ld1_addr[3]`,
+  whose hold the model gives 6.1 ps under sign-off's at SS (signoff-14).
 
 Releases 1.0 to 1.2 stay buildable from 622e63c, 6e93184 and a3dfb07.
 
@@ -165,7 +160,8 @@ listed with its size in *Integration notes*, Views.
 - Rebuilt by `make` and never committed: GDS, netlist and SPEF.
 
 `make signoff` builds each database's views before its sign-off, whose `rebuilt` check compares the
-committed ones with them. In clean-9 every committed view equalled its rebuild.
+committed ones with them. The committed views are clean-10's (`views/README.md`); a release run from an
+empty build folder has not yet compared them with a rebuild.
 
 The model check (`make check-handoff`, run by `make signoff` for both databases) works as follows:
 
@@ -175,10 +171,10 @@ The model check (`make check-handoff`, run by `make signoff` for both databases)
   database's own timing at SS and FF.
 - Each figure must lie within a tolerance derived from the models' construction.
 
-In clean-9 all 2,878 figures of each database passed at both corners. The worst was `dp_ld1_addr[0]`'s
-hold constraint, 6.17 ps under sign-off's at SS against a tolerance of 24.66 ps. The same input's setup
-constraint was 5.60 ps over at FF, against 23.23 ps. It has the longest input net, which the lumped pin
-load simplifies. In every other port group the worst figure was within 3.2 ps.
+In signoff-14 all 2,878 figures of the 880 MHz database passed at both corners, and so did the 915 MHz database's in its own model check; the worst figures were the same. The worst was
+`dp_ld1_addr[3]`'s hold constraint, 6.05 ps under sign-off's at SS against a tolerance of 26.02 ps. The
+same input's setup constraint was 5.18 ps over at FF, against 24.63 ps. It has one of the longest input
+nets, which the lumped pin load simplifies. In every other port group the worst figure was within 1.7 ps.
 
 The check fails on each of these bad inputs (`make test-check-model`):
 
