@@ -156,7 +156,7 @@ listed with its size in *Integration notes*, Views.
 
 - Committed in `views/ifu/` and `views/ifu_eco915/`: the timing models (late and early, SS and FF), the
   abstract LEF, the SDC of both modes and the scan view. `views/README.md` names each view's generator and
-  the run that made it (clean-7 for the 880 MHz database, clean-8 for the 915 MHz one).
+  the run that made it.
 - Rebuilt by `make` and never committed: GDS, netlist and SPEF.
 
 `make signoff` builds each database's views before its sign-off, whose `rebuilt` check compares the
