@@ -320,6 +320,8 @@ report, with each late register's clock path traced in its routed database.
      - medium
      - Each net inside a group, other than the group's first net, whose clock inputs see more than 55 ps
        at SS is split like a leaf, over twice the cluster diameter (plan, Clocking). At d0b30b3, on the
-       same placement, it split six nets with 19 buffers.
+       same placement, it split six nets with 19 buffers. In release run clean-11 the registers on port
+       paths lie -22.0 to +16.1 ps from their mean on the 880 MHz database and -22.2 to +16.2 ps on the
+       915 MHz one.
      - ``clock:`` line of the registers on port paths in the tree and global route stages, own clock
        tree report, sign-off port skew

@@ -8,37 +8,30 @@ ports and one store port from sixteen 256x64 SRAM banks. The block is built in A
 `ifu` (top module `sandgrouse_ifu`), for 880 MHz, and taken to 915 MHz by a timing ECO on the routed
 database.
 
-![Routed layout of the 915 MHz database of run clean-10 (eco915-9): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
+![Routed layout of the 915 MHz database of run clean-11 (eco915-11): banks in four columns on the west, cache ways at the north, cells shaded by unit, the clock trunk in black](runs/layout.png)
 
 Placement density of the same database is in `runs/density.png`.
 
-**Status.** Release 1.3 is not signed off. Its release run (clean-9) failed the project's clock tree
-check on all three databases: the registers on port paths lay -31.3 to +50.1 ps from their mean at SS,
-against the plan's 30 ps, so `make signoff` ended `failed: checks eco915`. Its databases were also built
-in stages across three commits, not by one `make signoff` from an empty build folder. The requirements
-sign a design off only when one such run gives SIGNOFF PASS at every level and the project's scripts
-pass.
+**Status.** Release 1.3 is the signed-off release (tag `v1.3`). Its release run clean-11, one `make
+signoff SIGNOFF_ARGS=--record NUM_CORES=12` from an empty build folder on a clean checkout at 4313397,
+gave SIGNOFF PASS on the 880 MHz database (route-10, signoff-15) and on each 915 MHz round's database
+(eco915-10, signoff915-10; eco915-11, which is `ifu_eco915`, signoff915-11), and every other part of
+the target passed: the project's own checks, the four-state reset check, the bench at 12 and 20
+entries, pins, the hold census, the ECO extent, and the views' checks with their bad-input tests. Its
+`rebuilt` checks found the committed views of both databases equal to the ones that it built. Run
+release-7 (`signoff run --release` on the three databases) passed the release bars.
 
-Release 1.3's RTL mends release 1.2's reset fault (below). The spread is mended in the clock tree stage
-at d0b30b3 (*Sandgrouse-IFU plan*, Clocking; design review R24): a leaf split had hung its buffers on one
-wide net inside the store gates' trees, whose far loads saw 135 ps of slew. The layout made again with it
-from release 1.3's placement is run clean-10 (runs/, *Port register spread*):
+- The 880 MHz database: setup +25.9 ps at SS and hold +5.5 ps at FF at 1.136 ns; the registers on port
+  paths lie -22.0 to +16.1 ps from their mean at SS, against the plan's 30 ps
+  (`scripts/clock_tree_report.py`).
+- Round 1 took setup at 1.092 ns from -18.1 to +10.9 ps, touching 24 instances (0.05%: 22 Vt swaps, 2
+  resized); round 2 found nothing within its 10 ps and changed nothing. The 915 MHz database: setup
+  +10.9 ps at SS and hold +5.7 ps at FF at 1.092 ns.
 
-- the 880 MHz database route-9: the registers on port paths lie -22.0 to +16.1 ps from their mean at SS
-  (`scripts/clock_tree_report.py`), and sign-off in its build folder at c6f9461 gave SIGNOFF PASS with 30
-  checks (signoff-14), `rebuilt` passing on its committed views;
-- round 1 (eco915-8) took setup at 1.092 ns from -18.1 to +10.9 ps, touching 24 instances (0.05%: 22 Vt
-  swaps, 2 resized); round 2 (eco915-9, `ifu_eco915`) found nothing within its 10 ps and changed nothing.
-  Sign-off in the same folder at f31375f gave SIGNOFF PASS on both at 1.092 ns (signoff915-8 with 30
-  checks, signoff915-9 with 31 and its `rebuilt` passing), and their registers on port paths lie -22.2 to +16.2
-  ps from their mean;
-- every own check passed on the three databases: clock tree, scan shift, SLVT share, idle power, pins and
-  ECO extent, the hold census of route-9, and the model check and scan view of both hand-off databases.
-
-Not yet made: one `make signoff SIGNOFF_ARGS=--record` from an empty build folder on a clean checkout at
-the commit that holds both databases' views, then the release bars, the tag and the integration notes'
-tables from that run. Until it passes, no release after 1.2 is signed off, the tag `v1.3` is withdrawn,
-and the integration notes' tables still give release 1.3's clean-9 figures.
+Release 1.3's RTL mends release 1.2's reset fault (below). Its layout is made with the clock tree stage
+of d0b30b3, which splits each net inside a clock group whose clock inputs exceed the leaf slew
+(*Sandgrouse-IFU plan*, Clocking; design review R24). Release 1.3's first layout, without it, had its
+port registers up to 50.1 ps from their mean (runs/, *Port register spread*).
 
 **Release 1.2 has a fault in reset.** Its memory ports take a request presented in cycle t+2 of a reset
 (t the first cycle with `rst_n` sampled low) and clear it at the end of that cycle. A load taken then
@@ -69,7 +62,7 @@ What 1.3 changed against 1.2:
 - Documents: the interface's reset table, waits, threads, packets, registers, retires, fills and idle
   conditions are settled in its words. The integration notes gained the receiver rule after ready falls.
 
-On clean-10's databases, against release 1.2's signed-off ones:
+On clean-11's databases, against release 1.2's signed-off ones:
 
 - The 880 MHz database has 856 more placed cells (45,244 against 44,388) and 77.7 um2 more cell area
   (7,076.0 against 6,998.3). Synthesis of the mended RTL gave 38,194 logic cells against 37,705.
@@ -81,71 +74,68 @@ On clean-10's databases, against release 1.2's signed-off ones:
 | 1.0 | 6bd8fdc (tag v1.0) | 622e63c | clean-2 |
 | 1.1 | the commit tagged v1.1 | 6e93184 | clean-4 (clean-3 at ae4b4bb and c9fc82f was not released) |
 | 1.2 | the commit tagged v1.2 | a3dfb07 | clean-5 |
-| 1.3 | not signed off (Status) | d0b30b3 (tree stage onwards, on the placement of clean-6 at bbb6356) | clean-10, sign-off in its build folder (signoff-14, signoff915-8, signoff915-9); the release run from an empty build folder is not yet made |
+| 1.3 | the commit tagged v1.3 | 4313397 | clean-11 (clean-9 at 46b3f1f failed the own clock tree check; clean-10 made the layout again in stages) |
 
 ## Targets and results
 
-Figures are run clean-10's, the layout made with the branch split from release 1.3's placement (Status,
-above): the 880 MHz database route-9 with its sign-off signoff-14, round 1's database eco915-8 with its
-sign-off signoff915-8, and round 2's database eco915-9, which is `ifu_eco915`, with its sign-off
-signoff915-9. These sign-offs ran in clean-10's build folder, on databases built in stages, so none of
-them signs the design off (Status). Power rests on the SRAMs' typical-only model, so it is an estimate.
+Figures are run clean-11's, release 1.3's release run (Status, above): the 880 MHz database route-10
+with its sign-off signoff-15, round 1's database eco915-10 with its sign-off signoff915-10, and round 2's
+database eco915-11, which is `ifu_eco915`, with its sign-off signoff915-11. Power rests on the SRAMs'
+typical-only model, so it is an estimate.
 
-| Target | Specification | 880 MHz database (route-9) | 915 MHz database (eco915-9, after both rounds) |
+| Target | Specification | 880 MHz database (route-10) | 915 MHz database (eco915-11, after both rounds) |
 |---|---|---|---|
-| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-14) | same RTL |
-| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-14) | same RTL |
-| Load rate | at least 1.99 a cycle | 2.000 (signoff-14) | same RTL |
-| Store rate | at least 0.995 a cycle | 1.000 (signoff-14) | same RTL |
-| Bench runs | all pass | 15 of 15 items (signoff-14) | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-14) | same RTL |
-| Coverage | 90% of lines and branches | 100%, 100% (signoff-14) | same RTL |
-| Size | about 50,000 cells (at most 100,000) | 38,194 logic cells, 45,244 placed with taps, tree and repair (signoff-14) | 45,244 placed; the rounds added no cell (signoff915-9) |
-| Setup | no negative slack | +25.9 ps at SS, +192.2 ps at TT, +269.9 ps at FF, at 1.136 ns (signoff-14) | +10.9 ps at SS, +169.8 ps at TT, +249.5 ps at FF, at 1.092 ns (signoff915-9; round 1's database the same, signoff915-8) |
-| Hold | no negative slack | +5.5 ps at FF, +13.6 ps at TT, +17.1 ps at SS (signoff-14) | +5.7 ps at FF, +13.6 ps at TT, +17.2 ps at SS (signoff915-9) |
+| Fetch rate | at least 0.995 bundles a cycle | 1.000 (bench `test=workload`, signoff-15) | same RTL |
+| Descriptor rate | at least 0.495 a cycle | 0.500, and 0.500 from one thread alone (signoff-15) | same RTL |
+| Load rate | at least 1.99 a cycle | 2.000 (signoff-15) | same RTL |
+| Store rate | at least 0.995 a cycle | 1.000 (signoff-15) | same RTL |
+| Bench runs | all pass | 15 of 15 items (signoff-15) | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (signoff-15) | same RTL |
+| Coverage | 90% of lines and branches | 100%, 100% (signoff-15) | same RTL |
+| Size | about 50,000 cells (at most 100,000) | 38,194 logic cells, 45,244 placed with taps, tree and repair (signoff-15) | 45,244 placed; the rounds added no cell (signoff915-11) |
+| Setup | no negative slack | +25.9 ps at SS, +192.2 ps at TT, +269.9 ps at FF, at 1.136 ns (signoff-15) | +10.9 ps at SS, +169.8 ps at TT, +249.5 ps at FF, at 1.092 ns (signoff915-11; round 1's database the same, signoff915-10) |
+| Hold | no negative slack | +5.5 ps at FF, +13.6 ps at TT, +17.1 ps at SS (signoff-15) | +5.7 ps at FF, +13.6 ps at TT, +17.2 ps at SS (signoff915-11) |
 | Hold buffers | at most 2,000 | 1,034 (1,005 HB4xp67, 29 BUFx2); chains end at SI 90, D 110, SRAM 31, repair or port buffer 278, other 511, mixed 14 (`make hold-census`) | 1,034: the rounds added no hold buffer (eco915 logs) |
-| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-14) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-9) |
-| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-14) | pass (signoff915-9) |
-| Clock-pin slew | at most 60 ps at TT | 38.4 ps (signoff-14) | 38.4 ps (signoff915-9) |
-| Port register skew | sign-off: 5% of the period; plan: 30 ps | 24.0 ps against 56.8 (signoff-14); -22.0 to +16.1 ps from their mean (`scripts/clock_tree_report.py`) | 24.1 ps against 54.6 (signoff915-9); -22.2 to +16.2 ps from their mean |
+| Routing, DRC, LVS | clean | 0 router markers, DRC on 88 of 437 windows, LVS (signoff-15) | 0 router markers, DRC on 88 of 437 windows, LVS (signoff915-11) |
+| Slew and capacitance | within Liberty's and the SDC's limits | pass (signoff-15) | pass (signoff915-11) |
+| Clock-pin slew | at most 60 ps at TT | 38.4 ps (signoff-15) | 38.4 ps (signoff915-11) |
+| Port register skew | sign-off: 5% of the period; plan: 30 ps | 24.0 ps against 56.8 (signoff-15); -22.0 to +16.1 ps from their mean (`scripts/clock_tree_report.py`) | 24.1 ps against 54.6 (signoff915-11); -22.2 to +16.2 ps from their mean |
 | Clock insertion | plan: 450 ps at SS (first 300 ps) | 441.5 ps mean at SS, no derate (`scripts/clock_tree_report.py`); sign-off's mean 434 ps at SS and 258 ps at FF | 441.4 ps, the same tree |
 | SLVT share | at most 25% (plan: 10% at 880 MHz) | 0.22%, 100 of 45,244 cells (`scripts/slvt_share.py`) | 0.27%, 121 of 45,244 cells (`scripts/slvt_share.py`) |
 | Idle power | at most 15% of full load | 5.6% at 1.136 ns with a blocked descriptor in every slot (1.054 against 18.712 mW of standard-cell power; estimate, `scripts/idle_power.py`) | 5.6% at 1.092 ns (1.095 against 19.466 mW; estimate, `scripts/idle_power.py`) |
-| Static IR drop | within 2% per rail, fed from the bumps | 1.78% on the worst rail (signoff-14) | 1.81% on the worst rail (signoff915-9) |
-| Power on the workload | reported | 69.9 mW, 55.2 mW of it in the SRAMs (estimate, signoff-14) | 71.4 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-9) |
+| Static IR drop | within 2% per rail, fed from the bumps | 1.78% on the worst rail (signoff-15) | 1.81% on the worst rail (signoff915-11) |
+| Power on the workload | reported | 69.9 mW, 55.2 mW of it in the SRAMs (estimate, signoff-15) | 71.4 mW, 56.2 mW of it in the SRAMs (estimate, signoff915-11) |
 | Scan shift | every chain | 8 chains of 1,055 and 1,056 flops (`scripts/scan_shift.py`) | 8 chains of 1,055 and 1,056 flops (`scripts/scan_shift.py`) |
 | ECO extent | at most 4% of instances touched, in all rounds | | 24 of 45,262 instances touched over both rounds (0.05%): round 1 24 (22 Vt swaps, 2 resized), round 2 none; every flop, SRAM, clock gate and tree buffer in place after each round (`eco/check_eco.py`); each round proved equal to the frozen netlist (sign-off's equiv and frozen checks) |
-| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 55.6% placed (signoff-14) | same outline |
-| Sign-off | SIGNOFF PASS from one `make signoff` run | not yet: SIGNOFF PASS, 30 checks, in clean-10's build folder (signoff-14) | not yet: SIGNOFF PASS, 31 checks, in clean-10's build folder (signoff915-9); round 1's database SIGNOFF PASS, 30 checks (signoff915-8) |
+| Utilization | 54% at 1.2 to 1 | 53.9% at the floorplan, core 215.838 x 179.820 um, die 40,540 um2; 55.6% placed (signoff-15) | same outline |
+| Sign-off | SIGNOFF PASS from one `make signoff` run | SIGNOFF PASS, 29 checks and the record written (signoff-15 in clean-11); release bars passed (release-7) | SIGNOFF PASS, 30 checks and the record written (signoff915-11 in clean-11); round 1's database SIGNOFF PASS, 29 checks (signoff915-10); release bars passed on both (release-7) |
 
 ## Release
 
-Release 1.3 has no signed-off release run, and the tag `v1.3` is withdrawn (Status). Run release-6
-(`signoff run --release` at 1626d19) passed the release bars on clean-9's databases, which fail the
-project's clock tree check; clean-10's databases have not had the release bars yet.
+Release 1.3 is signed off by run clean-11 at 4313397 (Status) and tagged `v1.3` on the commit that
+holds its records. Run release-7, `signoff run --release` on its three databases, each into its own
+output folder, passed the release bars:
 
-Still to be made for release 1.3, in this order: one `make signoff SIGNOFF_ARGS=--record
-NUM_CORES=12` from an empty build folder on a clean checkout at the commit that holds clean-10's views,
-whose `rebuilt` check then shows that the flow reproduced them; `signoff run --release` on its databases;
-the tag; and the integration notes' tables regenerated from that run by `scripts/notes_tables.py`.
+    SIGNOFF PASS ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ifu_eco915_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ifu_eco915: 31 passed; not applicable: antenna, levels, faults
 
-Passed on clean-10's databases, by sign-off in its build folder and the own checks:
+Passed in clean-11, by sign-off and the own checks that `make signoff` runs:
 
-- function, coverage and mutants;
+- function, coverage and mutants, the four-state reset check and the bench at 12 and 20 entries;
 - setup and hold at every corner at both clocks, for each round's database;
 - slew and clock-pin slew, IR drop from the bumps, DRC, LVS and routing;
 - the registers on port paths within the plan's 30 ps, and the plan's 450 ps of clock insertion;
 - equivalence of each round, the ECO extent, idle power at both clocks and the hold buffers;
-- the hand-off views, compared at sign-off with the ones in the build folder, the model check and the
-  scan view.
+- the hand-off views, rebuilt and compared with the committed ones, the model check, the scan view, and
+  both checks against their bad inputs.
 
 DRC ran on 88 of the die's 437 windows, as sign-off draws them.
 
 Open and weak:
 
-- No `make signoff` from an empty build folder has run on this layout (above).
 - The model check's tolerance is wide on the inputs with the longest nets: 26.0 ps for `dp_ld1_addr[3]`,
-  whose hold the model gives 6.1 ps under sign-off's at SS (signoff-14).
+  whose hold the model gives 6.1 ps under sign-off's at SS (signoff-15).
 
 Releases 1.0 to 1.2 stay buildable from 622e63c, 6e93184 and a3dfb07.
 
@@ -160,8 +150,8 @@ listed with its size in *Integration notes*, Views.
 - Rebuilt by `make` and never committed: GDS, netlist and SPEF.
 
 `make signoff` builds each database's views before its sign-off, whose `rebuilt` check compares the
-committed ones with them. The committed views are clean-10's (`views/README.md`); a release run from an
-empty build folder has not yet compared them with a rebuild.
+committed ones with them. In release run clean-11 both databases' views were rebuilt from an empty build
+folder and passed that comparison.
 
 The model check (`make check-handoff`, run by `make signoff` for both databases) works as follows:
 
@@ -171,7 +161,7 @@ The model check (`make check-handoff`, run by `make signoff` for both databases)
   database's own timing at SS and FF.
 - Each figure must lie within a tolerance derived from the models' construction.
 
-In signoff-14 all 2,878 figures of the 880 MHz database passed at both corners, and so did the 915 MHz database's in its own model check; the worst figures were the same. The worst was
+In signoff-15 all 2,878 figures of the 880 MHz database passed at both corners, and so did the 915 MHz database's in its own model check; the worst figures were the same. The worst was
 `dp_ld1_addr[3]`'s hold constraint, 6.05 ps under sign-off's at SS against a tolerance of 26.02 ps. The
 same input's setup constraint was 5.18 ps over at FF, against 24.63 ps. It has one of the longest input
 nets, which the lumped pin load simplifies. In every other port group the worst figure was within 1.7 ps.

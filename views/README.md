@@ -27,6 +27,10 @@ spread*, run clean-10, NUM_CORES=12). `ifu/`: `make handoff` on its 880 MHz data
 1136 ps, with 3 threads while round 1 ran. `ifu_eco915/`: `make handoff-eco915` on round 2's database of
 the same run (eco915-9; round 2 changed nothing, so it equals round 1's eco915-8), written at 1092 ps.
 
+Release 1.3's release run clean-11 (`make signoff` from an empty build folder at 4313397) built both
+databases again, byte for byte equal to clean-10's. Its `rebuilt` checks passed on both, and each of
+the sixteen committed views was equal byte for byte (`cmp`) to the one that it wrote.
+
 `make signoff` writes every view again in its own sessions before the sign-off that compares them.
 The writers are deterministic: views written from one database in different sessions were equal byte
 for byte once `flow/handoff.tcl` wrote the SDCs' derate lines in the order of the cells' names (80e6caf,
